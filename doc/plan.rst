@@ -1,0 +1,705 @@
+Didcot-CRU design specification
+===============================
+
+Didcot-CRU reduces up to eight opening claims on multilinear polynomials to evaluations at one
+common point. Claim i brings a point z_i of nine coordinates, a value v_i, a batching weight w_i
+and a table P_i of 512 entries over the hypercube {0,1}^9. The block runs nine rounds of sumcheck
+over ::
+
+   g(x) = sum_i w_i eq(z_i, x) P_i(x),     eq(z, x) = prod_j (z_j x_j + (1 - z_j)(1 - x_j))
+
+It sends each round polynomial to the prover chip's reduction tree, which keeps the transcript and
+answers with a challenge. After round 9 the block returns P_i(r) for every claim at the common
+point r = (r_1, ..., r_9). The chip carries 16 of these blocks.
+
+The block is built in ASAP7 for 1.0 GHz at the slow corner (0.63 V, 100 C). It is four copies of
+one hardened partition (``cru_part``), each holding a quarter of the hypercube, placed around a
+spine of top logic (``cru_top``). Everything seen at the pins and registers is given in the
+Didcot-CRU interface specification, and the rules for the chip around the block in the Didcot-CRU
+integration notes.
+
+
+Arithmetic
+----------
+
+All values are elements of QM31, the degree-4 extension of F_p with p = 2^31 - 1. We build it in
+two steps, CM31 = F_p[i]/(i^2 + 1) and QM31 = CM31[u]/(u^2 - (2 + i)). An element is four base
+values (a0, a1, b0, b1) standing for (a0 + a1 i) + (b0 + b1 i) u. Base values are canonical
+(0 to p - 1). The block does not check its inputs for this, and a job with a non-canonical input
+has an undefined result. Every value the block outputs is canonical.
+
+Element formats
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - format
+     - bits
+     - base value k (a0, a1, b0, b1 for k = 0 to 3)
+     - other bits
+   * - bus and memory
+     - 128
+     - [32k+30:32k]
+     - bit 32k+31 is zero, except on the round-sum and challenge ports, where it carries the job tag
+   * - packed (``cru_pkg::qm_t``)
+     - 124
+     - [31k+30:31k]
+     - none
+
+Every port and every SRAM word uses the bus format, and the datapath uses the packed one.
+``qm_from_bus`` and ``qm_to_bus`` in ``cru_pkg`` convert between them. For example the element
+(1 + 2i) + (3 + 4i) u is ``128'h00000004_00000003_00000002_00000001`` on a bus.
+
+Products
+~~~~~~~~
+
+An extension product splits each operand into two CM31 halves, x = x0 + x1 u and y = y0 + y1 u,
+and uses Karatsuba at both levels::
+
+   T0 = x0 y0     T1 = x1 y1     T2 = (x0 + x1)(y0 + y1)
+   x y = (T0 + (2 + i) T1) + (T2 - T0 - T1) u
+
+   (a + b i)(c + d i):   t0 = a c   t1 = b d   t2 = (a + b)(c + d)
+                         result = (t0 - t1) + (t2 - t0 - t1) i
+
+   (x + y i)(2 + i) = (2x - y) + (x + 2y) i
+
+So an extension product is nine base products and some additions. The multiplication by 2 + i
+needs no multiplier. A base product is 31 x 31 bits reduced mod p. Because 2^31 = 1 mod p, the
+high half of a product folds onto the low half with an add, and an end-around carry finishes it.
+Halving, which the running claim needs, adds p to an odd value before the shift.
+
+
+Job flow
+--------
+
+A job is loaded, runs on its own apart from the challenges, and ends with a result. Only one job
+is in the block at a time.
+
+Load
+~~~~
+
+The load stream brings a header beat with the claim count c, then six descriptor beats a claim
+and 256 table beats a claim, two elements a beat. A descriptor is z_i0 to z_i8, v_i, w_i and a
+pad element, so that every table beat is exactly one lo/hi word whatever c is. Descriptors go to
+the top's descriptor memory, one element a cycle. Table beats go to the partition that owns them.
+Table entry x has bits x8 to x0, and partition q holds the entries with x >> 7 = q (so x7 = q[0],
+x8 = q[1]). Its word a holds the pair (2a, 2a + 1) of its quarter, with x0 selecting lo or hi. A
+count of 0 or above 8, or a load whose length disagrees with the header, ends the job with an
+error. The job starts once the last beat is in and CTRL.ENABLE is set.
+
+Expand
+~~~~~~
+
+Each partition builds E_i(x) = w_i eq(z_i, x) over its quarter for every claim, in the E macro of
+claim i. With f(z, b) = z for b = 1 and 1 - z for b = 0 ::
+
+   E_i(x) = w_i f(z_i7, q[0]) f(z_i8, q[1]) prod_{j<7} f(z_ij, x_j)
+
+The start value w_i f(z_i7, q[0]) f(z_i8, q[1]) takes two products. The expansion then binds x6
+first and x0 last. At each level an entry e gives the new pair 2e + 1 = e z and 2e = e - e z, one
+product a pair, so the seven levels take 1 + 2 + ... + 64 = 127 products. The new pair is word e of
+the next level, so every level writes whole words, and the last one leaves the lo/hi pairs over
+x0. All levels live in the same macro. Each level is written from its highest word down, because
+new word e overwrites old word e, whose entries feed the new words 2e and 2e + 1 and have been
+read by then. The claims are interleaved level by level, which keeps the
+multiplier busy while a short level waits for its previous level.
+
+Rounds 1 to 7 in the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Round k binds x_{k-1} to the challenge r_k. The round polynomial ::
+
+   s_k(X) = sum over the remaining hypercube of sum_i E_i(X, rest) P_i(X, rest)
+
+has degree 2, and the block sends s_k(0) and s_k(2). The tree recovers s_k(1) as C - s_k(0) from
+the running claim C. For a pair (lo, hi) over the variable being bound ::
+
+   E(0) P(0) = lo_E lo_P
+   E(2) P(2) = (2 hi_E - lo_E)(2 hi_P - lo_P)
+   fold:      lo + r (hi - lo)
+
+Round 1 is an evaluate pass over all 64 words. Each later pass folds every table with the last
+challenge and evaluates the next round on the folded pairs in the same pass. Word b of a folded
+table is written from old words 2b and 2b + 1, which have both been read by then, so the tables
+halve in place. The two new entries of word b are a pair over the next variable, which the same pass
+evaluates. Each partition sends its s(0) and s(2) to the combiner, which adds the four and sends the
+totals on the round-sum port. The last partition pass folds with r_7 and leaves one entry a table in
+word 0.
+
+Gather
+~~~~~~
+
+The 4 x 16 single entries go to the top's gathered-table memory, one partition at a time, because
+that memory writes one element a cycle and the partitions run in lockstep.
+
+Rounds 8 and 9 at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tail unit runs the last two rounds on the gathered entries with its own ``ext_mul``, first on
+the pairs over x7 (quarters 0 and 1, 2 and 3), then, after folding with r_8, on the pair over x8.
+It folds with r_9 last, which leaves E_i(r) and P_i(r).
+
+Running claim and its check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The combiner keeps the claim that the next round must meet. It starts from C = sum_i w_i v_i.
+After r_k arrives, with s0 = s_k(0), s1 = C - s0 and s2 = s_k(2) ::
+
+   c = (s0 - 2 s1 + s2) / 2      b = s1 - s0 - c      C = s0 + r_k (b + c r_k)
+
+After round 9 it compares C with sum_i E_i(r) P_i(r), and a mismatch sets ERR_CHECK. This is the
+only use of the values v_i. The combiner's products (C_0, two a round and the eight of the check)
+share the tail unit's multiplier, which is otherwise idle until round 8.
+
+Results
+~~~~~~~
+
+The result is a status beat (job count, claim count, error bits and the final claim) followed by
+P_i(r) for the claims of the job, two a beat. A job that ends with a count or length error sends
+the status beat alone.
+
+
+Units
+-----
+
+Partition units
+~~~~~~~~~~~~~~~
+
+``part_ctrl`` takes the top's commands and runs one pass at a time. It generates the read and
+write addresses of the sixteen table macros, issues products to the multiplier with the claims
+interleaved, and pulses ``cmd_done`` when the pass's last write and sums are out.
+
+``eq_expand`` buffers the descriptor elements in the order the expansion uses them and forms the
+operands of the start values and of each level (e and z).
+
+``round_eval`` forms the 2 hi - lo operands of an evaluation and accumulates s(0) and s(2) over
+every claim and pair of the pass.
+
+``fold_unit`` finishes lo + r (hi - lo), pairs two folded entries into a word and writes it back.
+The same result stage finishes expansion pairs and hands evaluation products to the accumulators.
+
+``ext_mul`` holds MULTS ``base_mul`` instances and accepts one extension product every
+ceil(9 / MULTS) cycles, with a fixed latency of at most 12 cycles at MULTS = 3. ``base_mul`` is
+fully pipelined, with no stage longer than about 600 ps of logic at the slow corner.
+
+``table_bank`` holds the sixteen ``sram_64x256`` wrappers, E_i at index i and P_i at index 8 + i
+(``u_table_bank.g_shard[N].u_sram.u_macro``), the shared write bus and the two 8:1 claim
+selects. Each channel selects with a chain of 2:1 stages, one a macro row, and the band finishes
+the selection. Read data passes the select and is registered within its read cycle.
+
+``part_bist`` compares read words against the BIST background and keeps a sticky fail bit for
+each macro.
+
+``clock_gate`` wraps ``ICGx1_ASAP7_75t_R``. One sits at the partition's clock entry, others gate
+register banks and every macro clock.
+
+Top units
+~~~~~~~~~
+
+``ld_if`` holds the load port registers, decodes the header, checks the framing, writes the
+descriptor memory through a one-element holding register and routes table words to the
+partitions.
+
+``res_if`` sends the status beat and the result beats from the gathered-table memory.
+
+``job_seq`` steps the job through its phases, broadcasts the partition commands, feeds the
+descriptor elements, gathers one partition at a time and drives each partition's ``rst_n`` and
+``clk_en``. It also holds the job status and the job count.
+
+``combiner`` adds the four partitions' round sums, tags and sends them, and keeps the running
+claim and its check.
+
+``chal_if`` registers every challenge at the port, decides whether it is awaited and carries the
+job tag, and fans it out to the four partitions. Other challenges are dropped and reported.
+
+``tail_unit`` runs rounds 8 and 9 with its own ``ext_mul``, shared with the combiner.
+
+``ahb_regs`` is the AHB-Lite slave on the fabric clock. ``cdc_sync`` is the two-flip-flop
+synchronizer used for every crossing. ``mbist_ctrl`` runs March C- on all 68 macros.
+``reset_sync`` releases each domain's reset. ``sram_128x64`` wraps the top's macros like the
+partition's wrapper.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 10 54
+
+   * - memory
+     - macro
+     - count
+     - contents
+   * - table shards
+     - fakeram7_64x256
+     - 16 a partition, 64 in all
+     - E_i and P_i of claims 0 to 7, 64 lo/hi words each
+   * - descriptors
+     - fakeram7_128x64
+     - 2 (``u_desc_lo``, ``u_desc_hi``)
+     - bits [63:0] and [127:64] of each element, at address 16 x claim + element (0 to 10)
+   * - gathered tables
+     - fakeram7_128x64
+     - 2 (``u_gather_lo``, ``u_gather_hi``)
+     - the 64 gathered entries and the tail unit's folded entries
+
+Every macro sits behind a wrapper that holds its clock gate, the BIST input multiplexer and the
+macro instance ``u_macro``. The gate opens for an access, for BIST and during reset. The kit ships
+no behavioural model of either macro, so the testbench has its own. Their Liberty views are
+typical only, so the read time (218 ps clock to output, timed with a 10% derate) and the macro
+power are estimates.
+
+
+Schedule and cycle budget
+-------------------------
+
+The cycle limit is 17,000 core cycles for a job of eight claims, counted as the interface
+specification defines job cycles (section Cycle figure), so challenge waits and back-pressure are
+not counted. At MULTS = 3 the multiplier takes one extension product every 3 cycles, and the
+budget is set by the number of products a partition issues. The four partitions run the same
+passes in lockstep.
+
+.. list-table:: Products a partition at c = 8
+   :header-rows: 1
+   :widths: 22 18 40 20
+
+   * - pass
+     - command
+     - products
+     - cycles
+   * - expand
+     - OP_EXPAND
+     - 8 x (2 + 127) = 1,032
+     - 3,096
+   * - round 1
+     - OP_EVAL
+     - 8 x 64 pairs x 2 = 1,024
+     - 3,072
+   * - round 2
+     - OP_FOLD_EVAL
+     - 16 x 64 + 8 x 32 x 2 = 1,536
+     - 4,608
+   * - round 3
+     - OP_FOLD_EVAL
+     - 16 x 32 + 8 x 16 x 2 = 768
+     - 2,304
+   * - round 4
+     - OP_FOLD_EVAL
+     - 16 x 16 + 8 x 8 x 2 = 384
+     - 1,152
+   * - round 5
+     - OP_FOLD_EVAL
+     - 16 x 8 + 8 x 4 x 2 = 192
+     - 576
+   * - round 6
+     - OP_FOLD_EVAL
+     - 16 x 4 + 8 x 2 x 2 = 96
+     - 288
+   * - round 7
+     - OP_FOLD_EVAL
+     - 16 x 2 + 8 x 1 x 2 = 48
+     - 144
+   * - fold with r_7
+     - OP_FOLD
+     - 16 x 1 = 16
+     - 48
+   * - total
+     -
+     - 5,096
+     - 15,288
+
+A fold pass makes one product for every new entry of the sixteen tables, and an evaluation two for
+every pair of each claim. The rest of the job adds the following.
+
+.. list-table:: Whole job at c = 8
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part
+     - cycles
+   * - partition passes (above)
+     - 15,288
+   * - tail unit, 108 products at 3 cycles (rounds 8 and 9 with 32 + 32 + 16 + 16, the check
+       with 8, the running claim after r_8 and r_9 with 4)
+     - 324
+   * - one drain in each of the 9 partition passes and 3 tail passes, about 17 cycles from the
+       last issue to the last write, and about 9 more in a round for the sums to reach the port
+       and the challenge to reach the operands
+     - about 280
+   * - start (first descriptor elements reach the partitions), gather (4 x 16 beats plus
+       turn-around), status and result beats
+     - about 100
+   * - total
+     - about 16,000
+
+The running claim's updates for rounds 1 to 7 and C_0 overlap the partition passes and cost
+nothing. The margin is about 1,000 cycles (6%), or about 80 cycles a pass. It holds only if every
+pass keeps the multiplier issuing across claims and words with a single drain at its end. One lost
+slot a word in round 1 alone (512 words) would cost 1,536 cycles. The ``+test=workload`` run
+measures the figure.
+
+Number of multipliers
+~~~~~~~~~~~~~~~~~~~~~
+
+The multiplier count MULTS may be 2 to 4, and we use 3. With 2 the interval is ceil(9/2) = 5 cycles,
+so the products alone take (5,096 + 108) x 5 = 26,020 cycles and the job misses the limit by more
+than half. With 4 the interval is ceil(9/4) = 3, the same as with 3, so the fourth multiplier adds
+area and no speed. At 3 the nine base products of a product fill three cycles exactly. The partition
+is estimated at 26,000 cells with three multipliers. The count measured at each synthesis is
+recorded in the run records (runs/), against the specification's ceiling of 52,000.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 30 40
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core
+     - ``core_clk``
+     - 1.0 ns (func, bist), 10 ns (shift)
+     - everything but the AHB slave
+   * - fabric
+     - ``fab_clk``
+     - 2.5 ns (func, bist), 10 ns (shift)
+     - ``ahb_regs`` and its side of the synchronizers
+
+The clocks are asynchronous. Only control and status cross, each bit through ``cdc_sync``, and the
+job count as a Gray code. Crossings are bounded by a 1.0 ns maximum delay. Setup uncertainty is
+30 ps and hold uncertainty 8 ps in every mode.
+
+Each domain has its own reset pin, asserted asynchronously and released through ``reset_sync``.
+All logic behind it uses synchronous reset, because ASAP7 has no scan flip-flop with an
+asynchronous reset. A clock gate would stop that reset from reaching its registers, so every gate
+is forced open while its domain is in reset. The minimum reset lengths and what each reset does
+are given in the interface specification (section Resets).
+
+The core clock enters at the south centre and rises to a root at the spine centre. A balanced
+trunk drives four equal branches to the partitions' clock pins, at the middle of each spine edge,
+and the top's own sinks. The top's sinks are delayed to match the partitions' internal insertion
+delay, taken from their abstracts. Skew is measured flat across the four copies and the top, and
+must be 100 ps or less.
+
+There are three modes with the same names in every constraint file and configuration: ``func``,
+``shift`` (scan shift at 100 MHz on both clocks) and ``bist`` (memory BIST with the core clock at
+speed). The integration notes give the pin settings of each.
+
+
+Clock gating and the idle state
+-------------------------------
+
+Each partition's clock passes an entry gate next to its clock pin. Its enable ``clk_en`` is 1
+while a job is active (from the header beat to the end of the result), while ``mbist_en`` is 1,
+and during a core reset and for four cycles after it, so that the partitions see their reset end.
+Register banks inside have their own gates, and every SRAM clock is gated by its wrapper. The top
+gates its job logic and the tail unit in the same way. Every gate's test enable is ``scan_en``.
+
+The block is idle when no job is loaded, with both clocks running and the AHB registers polled.
+All four entry gates and all 68 macro gates are then closed. What still toggles is the clock trunk
+up to the entry gates, the port registers that must take a header or a challenge, and the fabric
+side. The requirement is an idle standard-cell power of at most 15% of full load, measured on the
+``+test=idle`` and ``+test=workload`` activities.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is drawn as the north-west copy (R0) with its spine edge at the bottom. A band of
+about 40 um along the bottom edge holds the interface registers, control, the multiplier and the
+datapath. Above it stand four columns A to D of four macros each. Columns A and C are mirrored
+(MY) so that their pins face east, and B and D stay at R0 facing west, which gives two channels
+with pins on both sides. Column A holds E_0 to E_3 (row 0 nearest the band), B holds P_0 to P_3,
+C holds E_4 to E_7 and D holds P_4 to P_7. The claim selects run along the channels and open into
+the band, which is where we expect the IR hot spot.
+
+The outline follows from 48% utilization, counted as cells plus macros over the core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - macros, 16 x 33.25 x 46.8 um
+     - 24,898 um2
+   * - cells, 26,000 x 0.13 um2 with scan (estimate)
+     - 3,380 um2
+   * - core at 48%, (24,898 + 3,380) / 0.48
+     - 58,912 um2, so 243 x 243 um
+
+Vertically, four rows of 46.8 um and the 40 um band take 227.2 um, which leaves about 16 um for the
+gaps between rows and at the top edge. Horizontally the columns take 4 x 33.25 = 133 um, and A and D
+sit on the outer edges while B and C stand back to back, since their pins face away from each other.
+That leaves two channels of about 55 um.
+
+A channel mouth carries vertical wires on M3 (36 nm pitch) and M5 (48 nm), so 55 um holds 1,527 +
+1,145 = 2,672 tracks. If each channel chose its claim with a 4:1 select at the mouth, the eight
+read buses would cross it (8 x 256), with the write bus (256) and eight macros' address, enable
+and clock (8 x 9), 2,376 wires or 89% of the tracks. With one 2:1 stage a macro row along the
+channel only the two selected buses cross, about 2 x 256 + 256 + 72 plus the select controls,
+about 850 wires or 32%.
+
+Every partition pin lies on the spine edge, on M5, which crosses that edge at right angles. The
+572 signal pins take about 55 um of the 243 um edge at two tracks apart and are centred on it,
+opposite the band's interface registers, with the clock pin in the middle. The partition routes
+on M1 to M6. Its supply straps are M5 and M6, denser over the band, and the M6 straps are its
+supply pins.
+
+Block
+~~~~~
+
+The four partitions stand 2 x 2, at R0 (north-west, ``u_part0``), MY (north-east, ``u_part1``), MX
+(south-west, ``u_part2``) and R180 (south-east, ``u_part3``), so that every spine edge faces the
+spine. A horizontal spine of 40 um runs the full width between the rows, and a 12 um channel
+separates the columns. The block is 2 x 243 + 12 = 498 um wide and 2 x 243 + 40 = 526 um tall.
+
+The top routes on M1 to M7. The spine's 40 um carries 833 M4 tracks and 625 M6 tracks, 1,458
+horizontal tracks with M2 left to the cells. The busiest cut, between the west partitions' pins
+and the spine centre, carries about 1,000 wires: the table bus to the east partitions (about 280,
+descriptor elements sharing it), the result data back to the west end (about 260), the round sums
+of the two west partitions (250), the challenge to them (125) and commands, BIST, resets and fail
+bits (about 60). That is about 70% of the tracks, which is why the spine is not narrower.
+
+A 12 um channel holds 333 M3, 250 M5 and 187 M7 tracks. The 261 round-sum and challenge pins
+would not fit it beside repeaters and power, so the north pins (round sum, challenge) and the
+south pins (AHB, test) are on M7 over the partitions, which stop at M6, and run straight down to
+port registers in the spine. The channels carry only the clocks and resets, which enter at the
+south centre and rise in the south channel, and power. The load and result pins, 520 of them,
+enter the west end of the spine on M4 and M6, where the 40 um edge offers 416 M4 and 312 M6 sites
+at two tracks apart.
+
+The descriptor and gathered-table macros, the combiner, the tail unit, the sequencer and
+``chal_if`` sit near the spine centre. ``ld_if`` and ``res_if`` sit at the west end, and the AHB
+slave and BIST controller near the top of the south channel.
+
+The outlines are fixed at RTL freeze. The cell count behind them is the estimate above, and each
+synthesis run records the measured count.
+
+
+Port budgets
+------------
+
+Port delays are referred to the mean clock arrival at the registers that the ports meet, so the
+figures below are what the logic outside takes.
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - ports
+     - clock
+     - min / max (ps)
+     - inside the block
+   * - ``ld_*``, ``res_*``
+     - core
+     - 0 / 450
+     - 520 ps after uncertainty
+   * - ``rs_*``, ``ch_*``
+     - core
+     - 0 / 550
+     - 420 ps, for the unbuffered M7 run over a partition
+   * - ``ahb_*``
+     - fabric
+     - 0 / 1,100
+     - 1,370 ps
+   * - ``mbist_done``, ``mbist_fail``
+     - core
+     - 0 / 500
+     -
+   * - ``scan_in``, ``scan_out`` (shift)
+     - the chain's own clock
+     - 0 / 3,000
+     -
+   * - ``core_rst_n``, ``fab_rst_n``
+     - asynchronous
+     - 1,000 maximum delay to the first ``reset_sync`` stage
+     -
+   * - ``mbist_en``, ``test_mode``, ``scan_en``
+     - static
+     - held by case analysis in each mode
+     -
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output, clocks included, carries
+5 fF. In shift mode the functional ports keep the same picosecond values against the 10 ns
+clocks. The constraints used by the flow leave ``scan_en``, ``test_mode`` and ``mbist_en`` free,
+with a 500 ps input delay on the core clock, so that shift paths get hold repair.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - ports
+     - min / max (ps)
+     - referred to
+   * - registered inputs (``rst_n``, ``part_quarter``, ``cmd_*``, ``wr_*``, ``chal_*``,
+       ``mbist_*``)
+     - 50 / 600
+     - mean clock arrival
+   * - outputs (``cmd_done``, ``wr_ready``, ``sum_*``, ``mbist_fail``)
+     - 50 / 600
+     - mean clock arrival
+   * - ``clk_en``
+     - 50 / 400
+     - ``core_clk`` at the partition's clock pin
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 0 / 3,000
+     - mean clock arrival
+
+Every boundary path is register to register. Of the 1,000 ps cycle the top takes 600 ps for its
+clock-to-output and the wire through the spine, and the partition 400 ps (370 ps after
+uncertainty) between its pin and its register. ``clk_en`` is the exception. It goes from a top
+register on the free-running clock straight to the entry gate's enable, because a register behind
+the gate could never reopen it and one ahead of the partition's tree would be clocked hundreds of
+picoseconds early. The gate sits at the root of the partition's tree, so its budget is taken
+against the clock pin. The top register that drives it is clocked about as late as the
+partition's own registers, so the path has about 500 ps of slack when timed flat.
+
+
+Power grid and IR drop
+----------------------
+
+Static IR drop is linear in current, so the limits at 1.25 times virus power (3% on a rail, 2% at
+a clock-tree cell) become 2.4% and 1.6% at 1.0 times. Clock-tree cells lie across every
+partition, including the entry and bank gates in the hot band, so the clock-cell limit binds, and
+the two levels' drops add. The levels therefore share 1.6% at 1.0 times virus power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - level
+     - share
+     - at 0.70 V
+     - path
+   * - top grid
+     - 1.1%
+     - 7.7 mV
+     - bumps through M9, M8 and M7 to the partitions' M6 pins
+   * - partition
+     - 0.5%
+     - 3.5 mV
+     - M6 pins through M5 to the rails
+   * - sum at a clock-tree cell
+     - 1.6%
+     - 11.2 mV
+     - 2% at 1.25 times
+   * - rail limit
+     - 2.4%
+     - 16.8 mV
+     - 3% at 1.25 times, met with margin
+
+The top carries the current of all four partitions from the bumps, so it takes the larger share.
+The clock-cell figure is checked on the sum of both levels. Power comes from the ``+test=virus``
+run. Each SRAM counts 2.0 mW (64x256) or 0.8 mW (128x64) on top of its Liberty power, whose own
+clock energy (2.7 mW at 1 GHz for a 64x256) is paid only on accesses because the wrappers gate
+the macro clocks. Both SRAM figures rest on the typical-only views and are estimates. In the
+top's run each partition draws its own measured virus power, SRAM allowance included, at its M6
+supply pins. The integration notes give the bump grid and that load in full.
+
+
+Challenge latency
+-----------------
+
+The tree's round-trip budget allows at most 5 core cycles from a challenge's acceptance at
+``ch_*`` to its arrival in the operand register of all four multipliers. We use three register
+stages: the port register in ``chal_if`` at the spine centre, the partition's input register and
+the challenge operand register. A challenge accepted at edge t is in the operand register of all
+four partitions at edge t + 2, and the next pass uses it. The one cycle between the port register
+and the partition input carries the 124-bit fan-out to four partitions under the partition's
+input budget. Assertions in ``chal_if`` and ``cru_part`` hold the count, and the testbench checks
+it where the ports show it.
+
+
+Test
+----
+
+The block has full scan, inserted by our own OpenDB scripts because ``scan_replace`` fails on
+ASAP7. Flip-flops are swapped for scan flip-flops after floorplanning and stitched by location
+after global placement. Each partition has four chains and the top four more (three on the core
+clock and one on the fabric clock), so S = 20. ``scan_in[4q+3:4q]`` and ``scan_out[4q+3:4q]``
+belong to ``u_partq``, and bits 16 to 19 to the top (16 to 18 core, 19 fabric). No chain ends on
+the first stage of a synchronizer. The RTL ties ``scan_out`` to zero, and the stitch connects it.
+
+Shift runs both clocks at 10 ns from the tester, with ``scan_en`` and ``test_mode`` at 1. The
+chains have 3,000 ps input and output budgets against their own clocks, so the shift timing is
+loose by design and its hold is what the flow must repair.
+
+Memory BIST runs March C- once when ``mbist_en`` rises, on all 68 macros in parallel, with
+all-zero and all-one words ::
+
+   {up w0}; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); {r0}
+
+``mbist_ctrl`` walks addresses 0 to 127 for the 128x64 macros and broadcasts each operation to
+the partitions, which act on addresses 0 to 63 only and compare in ``part_bist``. That is ten
+operations an address. Each macro has a sticky fail bit readable over AHB, and ``mbist_fail`` is
+their OR.
+
+
+Verification
+------------
+
+The reference model, ``model/cru_model.py``, computes a job from its load stream and its
+challenges: the round sums, the running claim, the check, the status beat and the result beats.
+``model/make_cases.py`` writes the vectors that the testbench uses to ``tests/cases/``. The
+testbench (``tb/cru_tb.sv``) drives the block as the NoC and the reduction tree would and checks
+every beat against the vectors. Its eleven runs also run on the synthesized and final netlists,
+from random start states, which is where the resets are tested from an arbitrary state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - checks
+   * - ``+test=workload``
+     - back-to-back eight-claim jobs with the tree answering at once, every beat against the
+       model, and ``FIGURE job_cycles N`` for one job (at most 17,000)
+   * - ``+test=virus``
+     - every partition folding random tables with full pipes, which gives the power for IR
+   * - ``+test=idle``
+     - no job while the AHB registers are polled, the idle status, and the activity for idle power
+   * - ``+test=mbist``
+     - a full March C- run, ``mbist_done``, a clean pass, the BIST_FAIL registers and that no job
+       is taken while ``mbist_en`` is 1
+   * - ``+test=claims``
+     - jobs with every claim count from 1 to 8, against the model
+   * - ``+test=stalls``
+     - random gaps on the load, back-pressure on round sums and results and late challenges,
+       with every held beat stable
+   * - ``+test=core_reset``
+     - core reset alone at its minimum length in every phase of a job, stale challenges with
+       the old tag, an access in the first cycle after release and a full job after it
+   * - ``+test=fab_reset``
+     - fabric reset alone at its minimum length during a job and in each phase of an AHB
+       transfer, the refill, the ERROR ending of a transfer met by the reset and the first read
+       after it
+   * - ``+test=both_resets``
+     - both resets at their minimum lengths, overlapped at every offset and in each cycle of a
+       crossing
+   * - ``+test=ahb``
+     - every register and field, RW1C, byte, halfword and misaligned errors, unmapped offsets,
+       the interrupt and CTRL writes during a job
+   * - ``+test=errors``
+     - count and length errors, a wrong value giving ERR_CHECK, and STALE_CHAL
+
+Scripts of our own cover what the sign-off command does not: a scan shift simulation through
+every chain, a four-state start-up simulation in which no control output is unknown after reset,
+flat timing across both levels, the idle power ratio and the clock-cell IR sum.

@@ -1,0 +1,337 @@
+#!/usr/bin/env python3
+"""Reference model of the Didcot-CRU evaluation-claim reducer."""
+
+import random
+import sys
+
+P = (1 << 31) - 1
+HALF = (P + 1) // 2
+ZERO = (0, 0, 0, 0)
+ONE = (1, 0, 0, 0)
+
+MAX_CLAIMS = 8
+ROUNDS = 9
+TABLE_SIZE = 1 << ROUNDS
+DESCRIPTOR_BEATS = 6
+TABLE_BEATS = TABLE_SIZE // 2
+
+ERR_COUNT = 1 << 20
+ERR_LENGTH = 1 << 21
+ERR_CHECK = 1 << 22
+STALE_CHAL = 1 << 23
+
+
+# CM31 pairs (x, y) stand for x + y i
+
+def cm_add(a, b):
+    return ((a[0] + b[0]) % P, (a[1] + b[1]) % P)
+
+
+def cm_sub(a, b):
+    return ((a[0] - b[0]) % P, (a[1] - b[1]) % P)
+
+
+def cm_mul(a, b):
+    t0 = a[0] * b[0] % P
+    t1 = a[1] * b[1] % P
+    t2 = (a[0] + a[1]) * (b[0] + b[1]) % P
+    return ((t0 - t1) % P, (t2 - t0 - t1) % P)
+
+
+def cm_mul_2_plus_i(a):
+    return ((2 * a[0] - a[1]) % P, (a[0] + 2 * a[1]) % P)
+
+
+# QM31 elements are tuples (a0, a1, b0, b1) for (a0 + a1 i) + (b0 + b1 i) u
+
+def qm_add(a, b):
+    return tuple((x + y) % P for x, y in zip(a, b))
+
+
+def qm_sub(a, b):
+    return tuple((x - y) % P for x, y in zip(a, b))
+
+
+def qm_dbl(a):
+    return qm_add(a, a)
+
+
+def qm_half(a):
+    return tuple(x * HALF % P for x in a)
+
+
+def qm_mul(a, b):
+    x0, x1 = (a[0], a[1]), (a[2], a[3])
+    y0, y1 = (b[0], b[1]), (b[2], b[3])
+    t0 = cm_mul(x0, y0)
+    t1 = cm_mul(x1, y1)
+    t2 = cm_mul(cm_add(x0, x1), cm_add(y0, y1))
+    low = cm_add(t0, cm_mul_2_plus_i(t1))
+    high = cm_sub(cm_sub(t2, t0), t1)
+    return low + high
+
+
+def qm_random(rng):
+    return tuple(rng.randrange(P) for _ in range(4))
+
+
+# Bus format: base value k in bits [32k+30:32k], bit 32k+31 zero
+
+def to_bus(element):
+    word = 0
+    for k, value in enumerate(element):
+        assert 0 <= value < P
+        word |= value << (32 * k)
+    return word
+
+
+def from_bus(word):
+    return tuple((word >> (32 * k)) & P for k in range(4))
+
+
+def tag_bits(tag):
+    return sum(((tag >> t) & 1) << (32 * t + 31) for t in range(4))
+
+
+# Tables
+
+def eq_factor(z, bit):
+    return z if bit else qm_sub(ONE, z)
+
+
+def eq_table(point, weight):
+    table = [weight]
+    for j in range(ROUNDS):
+        grown = [None] * (2 * len(table))
+        for x, entry in enumerate(table):
+            hi = qm_mul(entry, point[j])
+            grown[x] = qm_sub(entry, hi)
+            grown[x | len(table)] = hi
+        table = grown
+    return table
+
+
+def fold(table, r):
+    return [qm_add(table[2 * b], qm_mul(r, qm_sub(table[2 * b + 1], table[2 * b])))
+            for b in range(len(table) // 2)]
+
+
+def evaluate(table, point):
+    for z in point:
+        table = fold(table, z)
+    return table[0]
+
+
+def round_sums(e_tables, p_tables):
+    s0 = ZERO
+    s2 = ZERO
+    for e, p in zip(e_tables, p_tables):
+        for b in range(len(e) // 2):
+            s0 = qm_add(s0, qm_mul(e[2 * b], p[2 * b]))
+            e2 = qm_sub(qm_dbl(e[2 * b + 1]), e[2 * b])
+            p2 = qm_sub(qm_dbl(p[2 * b + 1]), p[2 * b])
+            s2 = qm_add(s2, qm_mul(e2, p2))
+    return s0, s2
+
+
+def next_claim(claim, s0, s2, r):
+    s1 = qm_sub(claim, s0)
+    c = qm_half(qm_add(qm_sub(s0, qm_dbl(s1)), s2))
+    b = qm_sub(qm_sub(s1, s0), c)
+    return qm_add(s0, qm_mul(r, qm_add(b, qm_mul(c, r))))
+
+
+# Jobs
+
+class Claim:
+    def __init__(self, point, value, weight, table):
+        assert len(point) == ROUNDS and len(table) == TABLE_SIZE
+        self.point = point
+        self.value = value
+        self.weight = weight
+        self.table = table
+
+
+def random_claim(rng, wrong_value=False):
+    point = [qm_random(rng) for _ in range(ROUNDS)]
+    weight = qm_random(rng)
+    table = [qm_random(rng) for _ in range(TABLE_SIZE)]
+    value = evaluate(table, point)
+    if wrong_value:
+        value = qm_add(value, ONE)
+    return Claim(point, value, weight, table)
+
+
+class Outcome:
+    def __init__(self):
+        self.sums = []
+        self.claim = ZERO
+        self.check_failed = False
+        self.results = []
+        self.errors = 0
+
+
+def run_job(claims, challenges):
+    """Rounds, folds, running claim and check of a legal job."""
+    assert 1 <= len(claims) <= MAX_CLAIMS and len(challenges) == ROUNDS
+    outcome = Outcome()
+    e_tables = [eq_table(c.point, c.weight) for c in claims]
+    p_tables = [list(c.table) for c in claims]
+
+    claim = ZERO
+    for c in claims:
+        claim = qm_add(claim, qm_mul(c.weight, c.value))
+
+    for r in challenges:
+        s0, s2 = round_sums(e_tables, p_tables)
+        outcome.sums.append((s0, s2))
+        claim = next_claim(claim, s0, s2, r)
+        e_tables = [fold(t, r) for t in e_tables]
+        p_tables = [fold(t, r) for t in p_tables]
+
+    final = ZERO
+    for e, p in zip(e_tables, p_tables):
+        final = qm_add(final, qm_mul(e[0], p[0]))
+    outcome.claim = claim
+    outcome.check_failed = claim != final
+    outcome.errors = ERR_CHECK if outcome.check_failed else 0
+    outcome.results = [p[0] for p in p_tables]
+    return outcome
+
+
+# Streams
+
+def load_beats(count_field, claims):
+    """Beats (first, last, data) of a well-formed load."""
+    beats = [(1, 0, count_field & 0xF)]
+    for c in claims:
+        elements = list(c.point) + [c.value, c.weight, ZERO]
+        for b in range(DESCRIPTOR_BEATS):
+            data = to_bus(elements[2 * b]) | (to_bus(elements[2 * b + 1]) << 128)
+            beats.append((0, 0, data))
+    for c in claims:
+        for n in range(TABLE_BEATS):
+            data = to_bus(c.table[2 * n]) | (to_bus(c.table[2 * n + 1]) << 128)
+            beats.append((0, 0, data))
+    first, _, data = beats[-1]
+    beats[-1] = (first, 1, data)
+    return beats
+
+
+def expected_beat_count(count):
+    return 1 + (DESCRIPTOR_BEATS + TABLE_BEATS) * count
+
+
+def status_beat(job_number, count_field, errors, claim):
+    return (job_number & 0xFFFF) | ((count_field & 0xF) << 16) | errors | (to_bus(claim) << 128)
+
+
+def result_beats(results):
+    beats = []
+    for k in range(0, len(results), 2):
+        word = to_bus(results[k])
+        if k + 1 < len(results):
+            word |= to_bus(results[k + 1]) << 128
+        beats.append(word)
+    return beats
+
+
+def round_sum_beats(sums, tag):
+    tagged = []
+    for s0, s2 in sums:
+        tagged.append(to_bus(s0) | tag_bits(tag))
+        tagged.append(to_bus(s2) | tag_bits(tag))
+    return tagged
+
+
+# Cycle budget of one loaded job at M base multipliers a partition
+
+def cycle_estimate(count, mults=3):
+    interval = -(-9 // mults)
+    pairs = TABLE_SIZE // 4 - 1
+    expand = count * (2 + pairs) * interval
+    evaluate_passes = count * 2 * pairs * interval
+    fold_passes = 2 * count * pairs * interval
+    tail = 12 * count * interval
+    fill_drain = ROUNDS * 32
+    overhead = 150
+    return {
+        "expand": expand,
+        "evaluate": evaluate_passes,
+        "fold": fold_passes,
+        "tail": tail,
+        "fill and drain": fill_drain,
+        "gather, descriptors, results": overhead,
+        "total": expand + evaluate_passes + fold_passes + tail + fill_drain + overhead,
+    }
+
+
+# Self-check
+
+def direct_round_value(e_tables, p_tables, x):
+    """s_k(x) summed straight from the line through each pair."""
+    total = ZERO
+    xs = (x, 0, 0, 0)
+    for e, p in zip(e_tables, p_tables):
+        for b in range(len(e) // 2):
+            ex = qm_add(e[2 * b], qm_mul(xs, qm_sub(e[2 * b + 1], e[2 * b])))
+            px = qm_add(p[2 * b], qm_mul(xs, qm_sub(p[2 * b + 1], p[2 * b])))
+            total = qm_add(total, qm_mul(ex, px))
+    return total
+
+
+def self_check(seed=1):
+    rng = random.Random(seed)
+
+    a, b, c = qm_random(rng), qm_random(rng), qm_random(rng)
+    assert qm_mul(a, b) == qm_mul(b, a)
+    assert qm_mul(qm_mul(a, b), c) == qm_mul(a, qm_mul(b, c))
+    assert qm_mul(a, qm_add(b, c)) == qm_add(qm_mul(a, b), qm_mul(a, c))
+    assert qm_mul(a, ONE) == a
+    u = (0, 0, 1, 0)
+    assert qm_mul(u, u) == (2, 1, 0, 0)
+    assert qm_dbl(qm_half(a)) == a
+    assert from_bus(to_bus(a)) == a
+
+    claims = [random_claim(rng) for _ in range(3)]
+    challenges = [qm_random(rng) for _ in range(ROUNDS)]
+    e_tables = [eq_table(cl.point, cl.weight) for cl in claims]
+    p_tables = [list(cl.table) for cl in claims]
+    claim = ZERO
+    for cl in claims:
+        claim = qm_add(claim, qm_mul(cl.weight, cl.value))
+    for r in challenges:
+        s0, s2 = round_sums(e_tables, p_tables)
+        assert s0 == direct_round_value(e_tables, p_tables, 0)
+        assert s2 == direct_round_value(e_tables, p_tables, 2)
+        assert qm_sub(claim, s0) == direct_round_value(e_tables, p_tables, 1)
+        claim = next_claim(claim, s0, s2, r)
+        e_tables = [fold(t, r) for t in e_tables]
+        p_tables = [fold(t, r) for t in p_tables]
+
+    outcome = run_job(claims, challenges)
+    assert not outcome.check_failed
+    for cl, result in zip(claims, outcome.results):
+        assert evaluate(cl.table, challenges) == result
+
+    claims[1] = Claim(claims[1].point, qm_add(claims[1].value, ONE), claims[1].weight, claims[1].table)
+    assert run_job(claims, challenges).check_failed
+
+    beats = load_beats(3, claims)
+    assert len(beats) == expected_beat_count(3)
+    assert [b[1] for b in beats].count(1) == 1 and beats[-1][1] == 1
+
+
+def main():
+    self_check()
+    print("model self-check passed")
+    print("claims  estimated job cycles (M = 3)")
+    for count in range(1, MAX_CLAIMS + 1):
+        print(f"{count:6d}  {cycle_estimate(count)['total']:6d}")
+    for name, cycles in cycle_estimate(MAX_CLAIMS).items():
+        print(f"  {name}: {cycles}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
