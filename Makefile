@@ -1,0 +1,73 @@
+# Didcot-CRU build
+
+BUILD ?= build
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps to LVT and RVT only. The later stages may also swap critical cells to SLVT,
+# which keeps SLVT to a few percent of the cells.
+ASAP7_USE_VT ?= LVT RVT
+FLOW_VT ?= LVT RVT SLVT
+export FLOW_HOME NUM_CORES DONT_USE_CELLS ASAP7_USE_VT FLOW_VT
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+TIME = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(1)
+
+.PHONY: synth-part floorplan-part place-part FORCE
+FORCE:
+
+# A stage reruns when the hash of its inputs and settings changes, whatever the files' dates.
+# $(1) stamp, $(2) input files, $(3) settings
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Partition
+
+PART := $(BUILD)/cru_part
+PART_FLOW := flow/cru_part
+PART_SDC := constraints/cru_part.flow.sdc
+TOP_ONLY_RTL := $(addprefix rtl/,cru_top.sv ld_if.sv res_if.sv job_seq.sv combiner.sv chal_if.sv \
+  tail_unit.sv ahb_regs.sv cdc_sync.sv mbist_ctrl.sv reset_sync.sv sram_128x64.sv)
+PART_RTL := rtl/cru_pkg.sv $(filter-out rtl/cru_pkg.sv $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
+PART_ORFS := $(abspath $(PART))/orfs
+PART_RUN = PART_DIR=$(PART) PART_SDC=$(PART_SDC) $(call TIME,$(PART)/logs/$(1).time) \
+  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(PART)/logs/$(1).log $(PART_FLOW)/$(1).tcl
+SYNTH_SETTINGS := $(ASAP7_USE_VT) $(DONT_USE_CELLS) $(shell $(YOSYS) -V 2>/dev/null)
+PART_SETTINGS := $(NUM_CORES) $(FLOW_VT) $(DONT_USE_CELLS) $(shell $(OPENROAD) -version 2>/dev/null)
+
+synth-part: $(PART)/1_synth.v
+floorplan-part: $(PART)/2_3_scan.odb
+place-part: $(PART)/3_place.odb
+
+$(eval $(call stamp,$(PART)/synth.stamp,$(PART_RTL) $(PART_FLOW)/config.mk,$(SYNTH_SETTINGS)))
+$(PART)/1_synth.v: $(PART)/synth.stamp
+	rm -rf $(PART_ORFS)
+	mkdir -p $(PART)/logs
+	$(call TIME,$(PART)/logs/1_synth.time) $(MAKE) -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(abspath $(PART_FLOW)/config.mk) WORK_HOME=$(PART_ORFS) \
+	  VERILOG_FILES="$(abspath $(PART_RTL))" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  do-yosys-canonicalize do-yosys > $(PART)/logs/1_synth.log 2>&1
+	cp $(PART_ORFS)/reports/asap7/cru_part/base/synth_stat.txt $(PART)/1_synth.stat
+	cp $(PART_ORFS)/results/asap7/cru_part/base/1_2_yosys.v $@
+
+$(eval $(call stamp,$(PART)/floorplan.stamp,$(PART)/1_synth.v $(PART_FLOW)/floorplan.tcl $(PART_FLOW)/libraries.tcl,$(PART_SETTINGS)))
+$(PART)/2_1_floorplan.odb: $(PART)/floorplan.stamp
+	$(call PART_RUN,floorplan)
+
+$(eval $(call stamp,$(PART)/pdn.stamp,$(PART)/2_1_floorplan.odb $(PART_FLOW)/pdn.tcl,$(PART_SETTINGS)))
+$(PART)/2_2_pdn.odb: $(PART)/pdn.stamp
+	$(call PART_RUN,pdn)
+
+$(eval $(call stamp,$(PART)/scan.stamp,$(PART)/2_2_pdn.odb $(PART_FLOW)/scan_swap.tcl,$(PART_SETTINGS)))
+$(PART)/2_3_scan.odb: $(PART)/scan.stamp
+	$(call PART_RUN,scan_swap)
+
+$(eval $(call stamp,$(PART)/place.stamp,$(PART)/2_3_scan.odb $(PART_FLOW)/place.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
+$(PART)/3_place.odb: $(PART)/place.stamp
+	$(call PART_RUN,place)

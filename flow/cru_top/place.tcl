@@ -1,0 +1,261 @@
+# cru_top placement: pins, global placement, scan stitching, repair and detailed placement
+
+set top_dir $::env(TOP_DIR)
+read_db $top_dir/2_3_scan.odb
+source [file dirname [info script]]/libraries.tcl
+read_sdc $::env(TOP_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Top routing stays on M2 to M7, and only M7 crosses the partitions
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Pins. Each group is spread evenly over the tracks of its window that no supply strap takes,
+# on one layer or two. They are placed after the grid for that reason, as the stock flow does.
+proc spread_pins {patterns edge layer_names low high} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set vertical [expr {$edge in {top bottom}}]
+  set low [ord::microns_to_dbu $low]
+  set high [ord::microns_to_dbu $high]
+
+  # Free tracks as {position layer}
+  set slots {}
+  foreach layer_name $layer_names {
+    set layer [$tech findLayer $layer_name]
+    set clearance [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+    set straps {}
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+          if {$vertical} {
+            lappend straps [list [$box xMin] [$box xMax]]
+          } else {
+            lappend straps [list [$box yMin] [$box yMax]]
+          }
+        }
+      }
+    }
+    set grid [$block findTrackGrid $layer]
+    foreach track [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
+      if {$track < $low || $track > $high} continue
+      set taken 0
+      foreach strap $straps {
+        lassign $strap strap_low strap_high
+        if {$track + $clearance > $strap_low && $track - $clearance < $strap_high} {
+          set taken 1
+          break
+        }
+      }
+      if {!$taken} {
+        lappend slots [list $track $layer_name]
+      }
+    }
+  }
+  set slots [lsort -integer -index 0 $slots]
+
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set count [llength $names]
+  if {$count > [llength $slots] / 2} {
+    utl::error FLW 3 "$count pins for [llength $slots] free tracks on the $edge edge"
+  }
+
+  set index 0
+  foreach name [lsort -dictionary $names] {
+    lassign [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]] track layer_name
+    set width [[$tech findLayer $layer_name] getWidth]
+    set position [ord::dbu_to_microns $track]
+    set across [ord::dbu_to_microns $width]
+    set along [ord::dbu_to_microns [expr {8 * $width}]]
+    switch $edge {
+      top {
+        set location [list $position [ord::dbu_to_microns [$die yMax]]]
+        set size [list $across $along]
+      }
+      bottom {
+        set location [list $position 0]
+        set size [list $across $along]
+      }
+      left {
+        set location [list 0 $position]
+        set size [list $along $across]
+      }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size \
+      -force_to_die_boundary
+    incr index
+  }
+  puts [format "pins: %3d on %s, %s edge, %.1f-%.1f um" $count $layer_names $edge \
+    [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
+}
+
+# place_pin reports each pin's centre, half its length inside the die
+suppress_message PPL 70
+
+set die_middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+set spine_bottom [ord::dbu_to_microns [[[$block findInst u_part2] getBBox] yMax]]
+set spine_top [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMin]]
+
+# Load and result streams at the west end of the spine
+spread_pins {ld_* res_*} left {M4 M6} [expr {$spine_bottom + 2}] [expr {$spine_top - 2}]
+
+# Round sums and challenges on the north edge, either side of the channel
+spread_pins {rs_*} top M7 [expr {$die_middle - 86}] [expr {$die_middle - 8}]
+spread_pins {ch_*} top M7 [expr {$die_middle + 8}] [expr {$die_middle + 86}]
+
+# AHB west of the south channel and scan east of it. Clocks, resets and the test enables,
+# which fan out over the whole spine, enter in the channel itself.
+spread_pins {ahb_*} bottom M7 [expr {$die_middle - 86}] [expr {$die_middle - 8}]
+spread_pins {scan_in* scan_out* mbist_done mbist_fail} bottom M7 \
+  [expr {$die_middle + 8}] [expr {$die_middle + 86}]
+spread_pins {core_clk fab_clk core_rst_n fab_rst_n test_mode scan_en mbist_en} bottom M7 \
+  [expr {$die_middle - 5}] [expr {$die_middle + 5}]
+
+# Global placement, without synthesis' buffers. The port buffers are placed with the rest,
+# because the north and south pins lie over the partitions, where no row is.
+remove_buffers
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density 0.60
+
+# Scan chains: three on the core clock (scan_in[16] to [18]) and one on the fabric clock
+# (scan_in[19]). The core flops are split by x into three stripes of equal count. A chain
+# runs out along the south half of its stripe and back along the north half, in columns
+# 5.4 um wide, so that it starts and ends near the scan pins at the south middle.
+set domains [dict create core_clk {} fab_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[llength $clocks] != 1} {
+    utl::error FLW 4 "[$inst getName] is clocked by [llength $clocks] clocks"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains [get_name [lindex $clocks 0]] [list $x $y $inst]
+}
+
+set core_flops [lsort -integer -index 0 [dict get $domains core_clk]]
+set per_chain [expr {([llength $core_flops] + 2) / 3}]
+set stripes {}
+for {set stripe 0} {$stripe < 3} {incr stripe} {
+  lappend stripes [expr {16 + $stripe}] \
+    [lrange $core_flops [expr {$stripe * $per_chain}] [expr {($stripe + 1) * $per_chain - 1}]]
+}
+lappend stripes 19 [lsort -integer -index 0 [dict get $domains fab_clk]]
+
+set column_width [expr {round(5.4 * $dbu)}]
+set spine_middle [expr {round(($spine_bottom + $spine_top) / 2 * $dbu)}]
+set chain_file [open $top_dir/scan_chains.txt w]
+foreach {chain flops} $stripes {
+  set south {}
+  set north {}
+  foreach flop $flops {
+    if {[lindex $flop 1] < $spine_middle} {
+      lappend south $flop
+    } else {
+      lappend north $flop
+    }
+  }
+  set order {}
+  foreach {half direction} [list $south increasing $north decreasing] {
+    set columns [dict create]
+    foreach flop $half {
+      dict lappend columns [expr {[lindex $flop 0] / $column_width}] $flop
+    }
+    set count 0
+    foreach column [lsort -integer -$direction [dict keys $columns]] {
+      set sense [expr {$count % 2 ? "decreasing" : "increasing"}]
+      foreach flop [lsort -integer -index 1 -$sense [dict get $columns $column]] {
+        lappend order [lindex $flop 2]
+      }
+      incr count
+    }
+  }
+
+  # A synchronizer's first stage (the meta register of cdc_sync) must not end a chain.
+  set last [lindex $order end]
+  if {[regexp {(^|[./])meta(\[|_|$)} [$last getName]]} {
+    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  }
+
+  # scan_in -> SI, QN -> next SI, last QN -> scan_out. The RTL ties scan_out low, so its tie
+  # cell goes once it drives nothing else.
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  set tie_pins [$tied getITerms]
+  if {[llength $tie_pins] == 1 && [llength [$tied getBTerms]] == 0} {
+    odb::dbInst_destroy [[lindex $tie_pins 0] getInst]
+    odb::dbNet_destroy $tied
+  }
+
+  puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops [llength $order]"
+  foreach flop $order {
+    puts $chain_file "  [$flop getName]"
+  }
+  puts "scan: chain $chain of [llength $order] flops"
+}
+close $chain_file
+
+# Repair, at the slow corner for setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Global route, for the congestion map and for wire parasitics. Only M7 crosses the
+# partitions, at about a third of the average wire resistance that the placement estimate
+# takes, so the paths to the north and south pins and across the spine are repaired again on
+# the routed estimate.
+global_route -allow_congestion -congestion_report_file $top_dir/3_place_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $top_dir/3_place_congestion.rpt
+estimate_parasitics -global_routing
+
+# Reports
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 30 -format end -digits 1
+puts "max slew violations: [sta::max_slew_violation_count]"
+puts "max capacitance violations: [sta::max_capacitance_violation_count]"
+puts "max fanout violations: [sta::max_fanout_violation_count]"
+report_design_area
+
+set flavours [dict create L 0 R 0 SL 0]
+set cells 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> vt]} continue
+  dict incr flavours $vt
+  incr cells
+}
+dict for {vt count} $flavours {
+  puts [format "cells %s: %d (%.1f%%)" $vt $count [expr {100.0 * $count / $cells}]]
+}
+
+write_db $top_dir/3_place.odb
+write_def $top_dir/3_place.def

@@ -1,0 +1,69 @@
+# Top, with the partitions as hardened blocks
+
+TOP := $(BUILD)/cru_top
+TOP_FLOW := flow/cru_top
+TOP_SDC := constraints/cru_top.flow.sdc
+# cru_part comes from its Liberty, so its own file stays out. The front end checks every module
+# that it reads, so the partition's units are read but not built, and the table macro's model
+# only answers their lookup.
+TOP_RTL := $(filter-out rtl/cru_part.sv,$(sort $(wildcard rtl/*.sv))) tb/fakeram7_64x256.sv
+TOP_ORFS := $(abspath $(TOP))/orfs
+TOP_THREADS := 4
+PART_VIEWS := $(PART)/views
+TOP_RUN = TOP_DIR=$(TOP) TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) \
+  $(call TIME,$(TOP)/logs/$(1).time) \
+  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP)/logs/$(1).log $(TOP_FLOW)/$(1).tcl
+TOP_SYNTH_SETTINGS := $(ASAP7_USE_VT) $(DONT_USE_CELLS) $(shell $(YOSYS) -V 2>/dev/null)
+TOP_SETTINGS := $(TOP_THREADS) $(FLOW_VT) $(DONT_USE_CELLS) $(shell $(OPENROAD) -version 2>/dev/null)
+TOP_VIEWS := $(PART_VIEWS)/cru_part.lef $(PART_VIEWS)/cru_part_slow.lib $(PART_VIEWS)/cru_part_fast.lib
+
+.PHONY: part-views synth-top floorplan-top place-top picture-top
+
+part-views: $(TOP_VIEWS) $(PART_VIEWS)/cru_part_typical.lib
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_3_scan.odb
+place-top: $(TOP)/3_place.odb
+picture-top: $(TOP)/3_place.png
+
+# Partition views from its placed database, one corner a session
+$(PART_VIEWS)/cru_part_%.lib: $(PART)/3_place.odb $(PART_SDC) $(TOP_FLOW)/part_views.tcl
+	@mkdir -p $(PART_VIEWS)
+	VIEW_CORNER=$* PART_DB=$(PART)/3_place.odb PART_SDC=$(PART_SDC) PART_VIEWS=$(PART_VIEWS) \
+	  $(call TIME,$(PART_VIEWS)/$*.time) $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) \
+	  -log $(PART_VIEWS)/$*.log $(TOP_FLOW)/part_views.tcl
+
+# The LEF comes with the slow view, and the sessions run one after another under make -j
+$(PART_VIEWS)/cru_part.lef: $(PART_VIEWS)/cru_part_slow.lib
+$(PART_VIEWS)/cru_part_typical.lib: | $(PART_VIEWS)/cru_part_slow.lib
+$(PART_VIEWS)/cru_part_fast.lib: | $(PART_VIEWS)/cru_part_typical.lib
+
+$(eval $(call stamp,$(TOP)/synth.stamp,$(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_SDC),$(TOP_SYNTH_SETTINGS)))
+$(TOP)/1_synth.v: $(TOP)/synth.stamp $(TOP_VIEWS)
+	rm -rf $(TOP_ORFS)
+	mkdir -p $(TOP)/logs
+	$(call TIME,$(TOP)/logs/1_synth.time) $(MAKE) -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(TOP_ORFS) \
+	  VERILOG_FILES="$(abspath $(TOP_RTL))" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  PART_VIEWS=$(abspath $(PART_VIEWS)) NUM_CORES=$(TOP_THREADS) \
+	  do-yosys-canonicalize do-yosys > $(TOP)/logs/1_synth.log 2>&1
+	cp $(TOP_ORFS)/reports/asap7/cru_top/base/synth_stat.txt $(TOP)/1_synth.stat
+	cp $(TOP_ORFS)/results/asap7/cru_top/base/1_2_yosys.v $@
+
+$(eval $(call stamp,$(TOP)/floorplan.stamp,$(TOP)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC),$(TOP_SETTINGS)))
+$(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.stamp $(TOP_VIEWS)
+	$(call TOP_RUN,floorplan)
+
+$(eval $(call stamp,$(TOP)/pdn.stamp,$(TOP)/2_1_floorplan.odb $(TOP_FLOW)/pdn.tcl,$(TOP_SETTINGS)))
+$(TOP)/2_2_pdn.odb: $(TOP)/pdn.stamp
+	$(call TOP_RUN,pdn)
+
+$(eval $(call stamp,$(TOP)/scan.stamp,$(TOP)/2_2_pdn.odb $(TOP_FLOW)/scan_swap.tcl,$(TOP_SETTINGS)))
+$(TOP)/2_3_scan.odb: $(TOP)/scan.stamp
+	$(call TOP_RUN,scan_swap)
+
+$(eval $(call stamp,$(TOP)/place.stamp,$(TOP)/2_3_scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC),$(TOP_SETTINGS)))
+$(TOP)/3_place.odb: $(TOP)/place.stamp $(TOP_VIEWS)
+	$(call TOP_RUN,place)
+
+$(TOP)/3_place.png: $(TOP)/3_place.odb $(TOP_FLOW)/picture.py
+	PART_VIEWS=$(PART_VIEWS) python3 $(TOP_FLOW)/picture.py $(TOP)/3_place.def $@
