@@ -33,7 +33,7 @@ PART := $(BUILD)/cru_part
 PART_FLOW := flow/cru_part
 PART_SDC := constraints/cru_part.flow.sdc
 TOP_ONLY_RTL := $(addprefix rtl/,cru_top.sv ld_if.sv res_if.sv job_seq.sv combiner.sv chal_if.sv \
-  tail_unit.sv ahb_regs.sv cdc_sync.sv mbist_ctrl.sv reset_sync.sv sram_128x64.sv)
+  tail_unit.sv ahb_regs.sv cdc_sync.sv mbist_ctrl.sv reset_sync.sv sram_128x64.sv reg_bank.sv)
 PART_RTL := rtl/cru_pkg.sv $(filter-out rtl/cru_pkg.sv $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
 PART_ORFS := $(abspath $(PART))/orfs
 PART_RUN = PART_DIR=$(PART) PART_SDC=$(PART_SDC) $(call TIME,$(PART)/logs/$(1).time) \
@@ -71,3 +71,4 @@ $(PART)/2_3_scan.odb: $(PART)/scan.stamp
 $(eval $(call stamp,$(PART)/place.stamp,$(PART)/2_3_scan.odb $(PART_FLOW)/place.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
 $(PART)/3_place.odb: $(PART)/place.stamp
 	$(call PART_RUN,place)
+include flow/checks.mk

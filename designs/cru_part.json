@@ -5,10 +5,10 @@
   "rtl/base_mul.sv",
   "rtl/ext_mul.sv",
   "rtl/clock_gate.sv",
-  "rtl/reg_bank.sv",
   "rtl/sram_64x256.sv",
   "rtl/table_bank.sv",
   "rtl/part_bist.sv",
+  "rtl/qm_adder.sv",
   "rtl/pair_diff.sv",
   "rtl/product_queue.sv",
   "rtl/eq_expand.sv",
@@ -33,6 +33,7 @@
  "bench": {
   "top": "cru_tb",
   "files": [
+   "rtl/reg_bank.sv",
    "rtl/cdc_sync.sv",
    "rtl/reset_sync.sv",
    "rtl/sram_128x64.sv",

@@ -9,6 +9,7 @@
   "rtl/sram_64x256.sv",
   "rtl/table_bank.sv",
   "rtl/part_bist.sv",
+  "rtl/qm_adder.sv",
   "rtl/pair_diff.sv",
   "rtl/product_queue.sv",
   "rtl/eq_expand.sv",

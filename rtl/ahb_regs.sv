@@ -1,9 +1,8 @@
 // AHB-Lite register file on the fabric clock
-// Word transfers complete with no wait state; any other size or an unaligned address gets a two-cycle
-// ERROR. Core status arrives through synchronizers (the job count as a Gray code) and ahb_hreadyout
+// Word transfers complete with no wait state, and other sizes or unaligned addresses get a two-cycle
+// ERROR. Core status arrives through synchronizers (the job count as a Gray code), so ahb_hreadyout
 // stays low for four cycles after a fabric reset while they refill. A transfer caught by the reset is
-// tracked by flip-flops that the reset does not clear, because they follow the bus, and it ends with an
-// ERROR once the refill is over.
+// tracked by flip-flops that follow the bus and are not reset, and it ends with an ERROR after the refill.
 module ahb_regs (
   input  logic           clk,
   input  logic           rst_n,

@@ -1,11 +1,10 @@
 // Round-sum combiner and running claim
-// Each partition's two sum beats of a round are caught in their own slots, so the four may arrive in
-// the same cycle or apart. One modular adder then works through every sum the top needs: the total
-// of the four slots in three steps, and the running claim C. C starts as sum w_i v_i and after each
-// challenge becomes s_k(r_k) = s0 + r (b + c r), with s1 = C - s0, c = (s0 - 2 s1 + s2) / 2 and
-// b = s1 - s0 - c, in a short sequence of one-add steps and two products on the tail unit's
-// multiplier. Rounds 8 and 9 send the tail unit's sums, and after round 9 C is compared with the
-// tail unit's check sum.
+// The two sum beats of each partition are caught in their own slots, so the four partitions may
+// deliver in the same cycle or apart, and one modular adder forms the total in three steps. The same
+// adder keeps the running claim: C starts as sum w_i v_i, and after each challenge it becomes
+// s_k(r_k) = s0 + r (b + c r) with s1 = C - s0, c = (s0 - 2 s1 + s2) / 2 and b = s1 - s0 - c, using
+// two products on the tail unit's multiplier. Rounds 8 and 9 send the tail unit's sums, and after
+// round 9 C is compared with the tail unit's check sum.
 module combiner (
   input  logic              clk,
   input  logic              rst_n,
@@ -93,7 +92,10 @@ module combiner (
   qm_t               coeff;
   qm_t               alu_a;
   qm_t               alu_b;
-  logic              alu_negate;
+  logic              alu_subtract;
+  logic [4:0]        select_a;
+  logic [7:0]        select_b;
+  logic [3:0]        step_next;
   qm_t               alu_out;
   qm_t               slot1;
   qm_t               slot2;
@@ -190,111 +192,142 @@ module combiner (
   assign gather_data = ({124{gather_part[0]}} & slot_s0[0]) | ({124{gather_part[1]}} & slot_s0[1]) |
                        ({124{gather_part[2]}} & slot_s0[2]) | ({124{gather_part[3]}} & slot_s0[3]);
 
-  // The adder: a + b, or a - b as a plus the lane complement of b (p - b, which is p for b = 0)
+  // The adder and its operands
   assign slot1 = beat ? slot_s2[1] : slot_s0[1];
   assign slot2 = beat ? slot_s2[2] : slot_s0[2];
   assign slot3 = beat ? slot_s2[3] : slot_s0[3];
 
-  always_comb begin
-    alu_a = claim;
-    alu_b = mul_product;
-    alu_negate = 1'b0;
-    case (step)
+  // Operand selects, one-hot and registered with the step
+  function automatic logic [13:0] selects(input logic [3:0] at);
+    logic [4:0] a;
+    logic [7:0] b;
+    logic       minus;
+    a = 5'b00001;
+    b = 8'b00000001;
+    minus = 1'b0;
+    case (at)
       STEP_SUM1: begin
-        alu_a = beat ? slot_s2[0] : slot_s0[0];
-        alu_b = slot1;
+        a = 5'b00010;
+        b = 8'b00000010;
       end
       STEP_SUM2: begin
-        alu_a = temp;
-        alu_b = slot2;
+        a = 5'b00100;
+        b = 8'b00000100;
       end
       STEP_SUM3: begin
-        alu_a = temp;
-        alu_b = slot3;
+        a = 5'b00100;
+        b = 8'b00001000;
       end
       STEP_S1: begin
-        alu_b = s0;
-        alu_negate = 1'b1;
+        b = 8'b00010000;
+        minus = 1'b1;
       end
       STEP_S0_S2: begin
-        alu_a = s0;
-        alu_b = qm_from_bus(rs_data);
+        a = 5'b10000;
+        b = 8'b00100000;
       end
       STEP_LESS_S1: begin
-        alu_a = coeff;
-        alu_b = temp;
-        alu_negate = 1'b1;
+        a = 5'b01000;
+        b = 8'b01000000;
+        minus = 1'b1;
       end
       STEP_LESS_S1_AGAIN: begin
-        alu_a = coeff;
-        alu_b = temp;
-        alu_negate = 1'b1;
+        a = 5'b01000;
+        b = 8'b01000000;
+        minus = 1'b1;
       end
       STEP_S1_LESS_S0: begin
-        alu_a = temp;
-        alu_b = s0;
-        alu_negate = 1'b1;
+        a = 5'b00100;
+        b = 8'b00010000;
+        minus = 1'b1;
       end
       STEP_B: begin
-        alu_a = temp;
-        alu_b = lanes_half(coeff);
-        alu_negate = 1'b1;
+        a = 5'b00100;
+        b = 8'b10000000;
+        minus = 1'b1;
       end
       STEP_ADD_CR: begin
-        alu_a = temp;
+        a = 5'b00100;
       end
       STEP_NEW_C: begin
-        alu_a = s0;
+        a = 5'b10000;
       end
       default: begin
       end
     endcase
+    return {minus, b, a};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) begin
+      {alu_subtract, select_b, select_a} <= selects(STEP_IDLE);
+    end else begin
+      {alu_subtract, select_b, select_a} <= selects(step_next);
+    end
   end
 
-  assign alu_out = qm_add(alu_a, alu_negate ? ~alu_b : alu_b);
+  // a: C, slot 0, temp, 2c, s0; b: product, slots 1 to 3, s0, s2, temp, c
+  assign alu_a = ({124{select_a[0]}} & claim) | ({124{select_a[1]}} & (beat ? slot_s2[0] : slot_s0[0])) |
+                 ({124{select_a[2]}} & temp) | ({124{select_a[3]}} & coeff) | ({124{select_a[4]}} & s0);
+  assign alu_b = ({124{select_b[0]}} & mul_product) | ({124{select_b[1]}} & slot1) |
+                 ({124{select_b[2]}} & slot2) | ({124{select_b[3]}} & slot3) | ({124{select_b[4]}} & s0) |
+                 ({124{select_b[5]}} & qm_from_bus(rs_data)) | ({124{select_b[6]}} & temp) |
+                 ({124{select_b[7]}} & lanes_half(coeff));
+
+  qm_adder u_adder (
+    .a        (alu_a),
+    .b        (alu_b),
+    .subtract (alu_subtract),
+    .result   (alu_out)
+  );
 
   // Step sequence
   assign start_update = (step == STEP_IDLE) && chal_valid;
+
+  always_comb begin
+    step_next = step;
+    case (step)
+      STEP_IDLE: begin
+        if (start_update) begin
+          step_next = STEP_S1;
+        end else if (start_sum) begin
+          step_next = STEP_SUM1;
+        end
+      end
+      STEP_SUM3: begin
+        step_next = STEP_IDLE;
+      end
+      STEP_MUL_CR: begin
+        if (mul_grant) begin
+          step_next = STEP_ADD_CR;
+        end
+      end
+      STEP_ADD_CR: begin
+        if (mul_done) begin
+          step_next = STEP_MUL_R;
+        end
+      end
+      STEP_MUL_R: begin
+        if (mul_grant) begin
+          step_next = STEP_NEW_C;
+        end
+      end
+      STEP_NEW_C: begin
+        if (mul_done) begin
+          step_next = STEP_IDLE;
+        end
+      end
+      default: begin
+        step_next = step + 4'd1;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
       step <= STEP_IDLE;
     end else begin
-      case (step)
-        STEP_IDLE: begin
-          if (start_update) begin
-            step <= STEP_S1;
-          end else if (start_sum) begin
-            step <= STEP_SUM1;
-          end
-        end
-        STEP_SUM3: begin
-          step <= STEP_IDLE;
-        end
-        STEP_MUL_CR: begin
-          if (mul_grant) begin
-            step <= STEP_ADD_CR;
-          end
-        end
-        STEP_ADD_CR: begin
-          if (mul_done) begin
-            step <= STEP_MUL_R;
-          end
-        end
-        STEP_MUL_R: begin
-          if (mul_grant) begin
-            step <= STEP_NEW_C;
-          end
-        end
-        STEP_NEW_C: begin
-          if (mul_done) begin
-            step <= STEP_IDLE;
-          end
-        end
-        default: begin
-          step <= step + 4'd1;
-        end
-      endcase
+      step <= step_next;
     end
   end
 

@@ -125,7 +125,7 @@ module cru_part (
   logic [4:0] prep_select_b;
   logic [2:0] prep_select_addend;
   logic       prep_first;
-  logic       prep_at_two;
+  logic       rd_double;
   logic [1:0] prep_pop;
   logic [5:0] prep_action;
   logic       prep_writes;
@@ -151,6 +151,8 @@ module cru_part (
   qm_t        out_p;
   logic       out_acc_s0;
   logic       out_acc_s2;
+  logic [QUEUE_WIDTH-1:0] head_data;
+  logic [9:0] head_dest;
 
   part_ctrl #(
     .INTERVAL    (INTERVAL),
@@ -170,7 +172,6 @@ module cru_part (
     .probe_p_valid (probe_p_valid),
     .probe_e       (probe_e),
     .probe_p       (probe_p),
-    .out_valid     (out_valid),
     .w_valid       (w_valid),
     .w_shard       (w_shard),
     .w_addr        (w_addr),
@@ -178,12 +179,12 @@ module cru_part (
     .rd_p_en       (rd_p_en),
     .rd_claim      (rd_claim),
     .rd_addr       (rd_addr),
+    .rd_double     (rd_double),
     .prep_valid    (prep_valid),
     .prep_select_a (prep_select_a),
     .prep_select_b (prep_select_b),
     .prep_select_addend (prep_select_addend),
     .prep_first    (prep_first),
-    .prep_at_two   (prep_at_two),
     .prep_pop      (prep_pop),
     .prep_action   (prep_action),
     .prep_writes   (prep_writes),
@@ -208,6 +209,7 @@ module cru_part (
     .rd_p_en     (rd_p_en),
     .rd_claim    (rd_claim),
     .rd_addr     (rd_addr),
+    .rd_double   (rd_double),
     .wr_valid    (w_valid),
     .wr_shard    (w_shard),
     .wr_addr     (w_addr),
@@ -262,11 +264,11 @@ module cru_part (
     .scan_en      (scan_en),
     .e_data       (e_data),
     .p_data       (p_data),
-    .prep_at_two  (prep_at_two),
     .e_difference (e_difference),
     .p_difference (p_difference),
     .out_acc_s0   (out_acc_s0),
     .out_acc_s2   (out_acc_s2),
+    .head_acc_s2  (head_data[125]),
     .out_p        (out_p),
     .acc_clear    (acc_clear),
     .send_s0      (send_s0),
@@ -322,8 +324,6 @@ module cru_part (
     | ({124{prep_select_addend[2]}} & p_lo);
 
   // Multiplier and the products in flight
-  logic [QUEUE_WIDTH-1:0] head_data;
-  logic [9:0]             head_dest;
 
   ext_mul #(
     .MULTS    (MULTS),
@@ -387,9 +387,9 @@ module cru_part (
   );
 
   // Challenge port to operand register in two edges
-  assert property (@(posedge clk) disable iff (!part_rst_n) $past(chal_valid, 2) |-> (chal_operand == $past(chal_data, 2)));
+  assert property (@(posedge clk) !part_rst_n || !$past(chal_valid, 2) || chal_operand == $past(chal_data, 2));
 
   // Slots are INTERVAL apart, so the multiplier takes every product at once
-  assert property (@(posedge clk) disable iff (!part_rst_n) prep_valid |-> mul_ready);
+  assert property (@(posedge clk) !part_rst_n || !prep_valid || mul_ready);
 
 endmodule

@@ -339,6 +339,7 @@ module cru_top (
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .job_start    (job_start),
+    .job_active   (job_active),
     .claims       (count_field),
     .go           (tail_go),
     .done         (tail_done),

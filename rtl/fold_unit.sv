@@ -43,11 +43,15 @@ module fold_unit (
   assign write_pair = out_valid & head_action[5];
   assign write_any = write_lo | write_split | write_pair;
 
-  // The complement of a lane is its negative modulo 2^31 - 1; the all-ones lane of
-  // a zero product is reduced by the adder.
+  // Addend plus the product, or minus it for an expansion pair
   qm_t finished;
 
-  assign finished = qm_add(head_addend, write_split ? ~out_p : out_p);
+  qm_adder u_adder (
+    .a        (head_addend),
+    .b        (out_p),
+    .subtract (head_action[3]),
+    .result   (finished)
+  );
 
   // Write register. The first fold result of a word waits in the lo half until the
   // second arrives; a write never waits more than one cycle, so the register is free
@@ -112,6 +116,6 @@ module fold_unit (
 
   assign w_data = {w_hi, w_lo};
 
-  assert property (@(posedge clk) disable iff (!rst_n) load_lo |-> !w_valid || w_taken);
+  assert property (@(posedge clk) !rst_n || !load_lo || !w_valid || w_taken);
 
 endmodule

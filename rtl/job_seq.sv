@@ -1,10 +1,9 @@
 // Job sequencer
-// A job runs through load, expand, round 1, the fold-and-evaluate rounds 2 to 7, the fold with r_7,
-// the gather of one partition after another, the tail unit's rounds 8 and 9 and the results. Every
-// partition step is one broadcast command, and the next one waits for all four cmd_done pulses and
-// for the challenge it needs. During the expand pass the descriptor elements are fed from the
-// descriptor memory in the order the partitions consume them, then w_i and v_i go to the combiner for
-// C_0. The sequencer also holds the job's status, the job count and the partitions' reset and clock enable.
+// A job runs through load, expand, round 1, fold-and-evaluate rounds 2 to 7, the fold with r_7, a
+// gather of one partition after another, the tail unit's rounds 8 and 9 and the results. Each
+// partition step is a command to all four, issued once every partition has pulsed cmd_done and the
+// challenge it needs has been taken. During the expand the sequencer feeds the descriptor elements in
+// the order the partitions use them, then w_i and v_i to the combiner for C_0.
 module job_seq (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,10 +1,8 @@
 // Load stream
-// A header beat opens a load of c claims: 6 descriptor beats per claim, then 256 table beats per
-// claim. Descriptor elements go to the descriptor memory one a cycle, low element first and the high
-// one from the same register a cycle later, so ld_ready drops for one cycle after each descriptor
-// beat that carries two elements. Table beat n of claim i goes to partition n >> 6 as word n & 63 of
-// P_i. A beat that breaks the framing ends the load with a length error, and the port then waits for
-// the job to end before it looks for the next header.
+// A header opens a load of c claims, 6 descriptor beats then 256 table beats per claim. The
+// descriptor memory takes one element a cycle, so the beat register holds a two-element beat for a
+// second cycle while ld_ready is low. Table beat n of claim i goes to partition n >> 6 as word n & 63
+// of P_i, and a beat that breaks the framing ends the load with a length error.
 module ld_if (
   input  logic         clk,
   input  logic         rst_n,
@@ -54,7 +52,7 @@ module ld_if (
   logic       low_pending;
   logic       high_pending;
   logic       high_next;
-  logic [6:0] element_addr;
+  logic [5:0] element_pair;
   logic       beat_load;
 
   assign accept = ld_valid && ld_ready;
@@ -149,16 +147,16 @@ module ld_if (
 
   always_ff @(posedge clk) begin
     if (accept && state == LD_DESC) begin
-      element_addr <= {claim, beat[2:0], 1'b0};
+      element_pair <= {claim, beat[2:0]};
       high_next <= (beat[2:0] != 3'd5);
     end
   end
 
   assign desc_ce = low_pending || high_pending;
-  assign desc_addr = {element_addr[6:1], high_pending};
+  assign desc_addr = {element_pair, high_pending};
   assign desc_wd = high_pending ? wr_data[255:128] : wr_data[127:0];
 
-  // Partition write bus
+  // Partition write bus; the data select follows the state so that ld_valid only gates the clock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid <= 4'b0000;
@@ -191,7 +189,7 @@ module ld_if (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (beat_load || feed_valid),
-    .d       (beat_load ? ld_data[127:0] : feed_data),
+    .d       ((state == LD_WAIT) ? feed_data : ld_data[127:0]),
     .q       (wr_data[127:0])
   );
 

@@ -1,25 +1,13 @@
 // Partition pass sequencer
 //
-// A pass is a list of multiplier products, and we decide one product a slot of INTERVAL
-// cycles from registered position counters. A product that reads a table word waits while
-// a write to that word is still in flight, and an expansion product waits for its
-// descriptor elements; the product after it takes the next open cycle. Each product then
-// passes the read cycle, the read data register and the operand registers, and its
-// result is written back or accumulated; the pass ends when all of them have left.
-//
-// Order of products, claims c, at eight claims without a stall:
-//   expand      w f(z7) for every claim, then the f(z8) products, then level by level
-//               (x6 first), claim by claim, entries from the highest down
-//   evaluate    word by word, claim by claim, E(0) P(0) then E(2) P(2)
-//   fold-eval   four fold products of a group (new word b, claim i), and after each
-//               group the two evaluation products of the group LAG groups back, so the
-//               folded words are written before they are read again
-//   fold        one product a table, word 0
-// Below eight claims the small levels and the last groups of each pass wait for their
-// own writes, which costs up to one multiplier latency each.
+// We decide one multiplier product a slot of INTERVAL cycles from registered position
+// counters. A product that reads a table word waits while a write to that word is still
+// in flight, and an expansion product also waits for its descriptor elements. Each
+// product then passes the read cycle and the read data register into the multiplier, and
+// the pass ends with cmd_done once every result has been written or accumulated.
 module part_ctrl #(
   parameter int INTERVAL = 3,
-  parameter int QUEUE_DEPTH = 4,
+  parameter int QUEUE_DEPTH = 5,
   parameter int LAG = 2
 ) (
   input  logic       clk,
@@ -36,7 +24,6 @@ module part_ctrl #(
   output logic       probe_p_valid,
   output logic [9:0] probe_e,
   output logic [9:0] probe_p,
-  input  logic       out_valid,
   input  logic       w_valid,
   input  logic [3:0] w_shard,
   input  logic [5:0] w_addr,
@@ -44,12 +31,12 @@ module part_ctrl #(
   output logic       rd_p_en,
   output logic [2:0] rd_claim,
   output logic [5:0] rd_addr,
+  output logic       rd_double,
   output logic       prep_valid,
   output logic [4:0] prep_select_a,
   output logic [4:0] prep_select_b,
   output logic [2:0] prep_select_addend,
   output logic       prep_first,
-  output logic       prep_at_two,
   output logic [1:0] prep_pop,
   output logic [5:0] prep_action,
   output logic       prep_writes,
@@ -130,12 +117,20 @@ module part_ctrl #(
 
   assign eval_slot = (op == OP_EVAL) || ((op == OP_FOLD_EVAL) && in_eval);
 
+  // Order of products. Expansion takes w f(z7) for every claim, then the f(z8) products,
+  // then level by level from x6, claim by claim, entries from the highest down. Evaluation
+  // goes word by word and claim by claim, E(0) P(0) then E(2) P(2). A fold-and-evaluate
+  // pass issues the four fold products of a group (new word b, claim i) and after each
+  // group the two evaluation products of the group LAG groups back, so that the folded
+  // words are written before they are read again. At eight claims no product waits;
+  // with fewer claims the small expansion levels and the last groups of a pass wait for
+  // their own writes, up to one multiplier latency each.
+
   // Product at the current position
   logic [4:0] n_select_a;
   logic [4:0] n_select_b;
   logic [2:0] n_select_addend;
   logic       n_first;
-  logic       n_at_two;
   logic       n_read_e;
   logic       n_read_p;
   logic [2:0] n_claim;
@@ -150,7 +145,6 @@ module part_ctrl #(
     n_select_b = '0;
     n_select_addend = '0;
     n_first = 1'b0;
-    n_at_two = 1'b0;
     n_read_e = 1'b0;
     n_read_p = 1'b0;
     n_claim = claim;
@@ -193,7 +187,6 @@ module part_ctrl #(
       end
     end else if (eval_slot) begin
       // E(2) P(2) reuses the words read for E(0) P(0)
-      n_at_two = eval_two;
       n_select_a[A_E_LO] = !eval_two;
       n_select_a[A_E_DIFF] = eval_two;
       n_select_b[B_P_LO] = !eval_two;
@@ -233,7 +226,6 @@ module part_ctrl #(
   logic [4:0] d_select_b;
   logic [2:0] d_select_addend;
   logic       d_first;
-  logic       d_at_two;
   logic       d_read_e;
   logic       d_read_p;
   logic [2:0] d_claim;
@@ -249,7 +241,6 @@ module part_ctrl #(
     d_select_b <= n_select_b;
     d_select_addend <= n_select_addend;
     d_first <= n_first;
-    d_at_two <= n_at_two;
     d_read_e <= n_read_e;
     d_read_p <= n_read_p;
     d_claim <= n_claim;
@@ -346,14 +337,13 @@ module part_ctrl #(
     end
   end
 
-  // Products between decision and operand registers
+  // Products between decision and multiplier
   logic [3:1]          issue_stage;
   logic                issue_busy;
   logic [4:0]          i_select_a;
   logic [4:0]          i_select_b;
   logic [2:0]          i_select_addend;
   logic                i_first;
-  logic                i_at_two;
   logic [1:0]          i_pop;
   logic [5:0]          i_action;
   logic                i_writes;
@@ -383,8 +373,7 @@ module part_ctrl #(
 
   assign pending_pop = issue_busy ? {1'b0, i_pop} : 3'd0;
   assign available = desc_count >= pending_pop + {1'b0, d_need};
-  // A product leaving the multiplier now frees its entry before the next push
-  assign room = (queue_count + COUNT_BITS'(issue_busy) - COUNT_BITS'(out_valid)) < COUNT_BITS'(QUEUE_DEPTH);
+  assign room = (queue_count + COUNT_BITS'(issue_busy)) < COUNT_BITS'(QUEUE_DEPTH);
   assign hazard = queue_hit || (issue_busy && i_writes && i_collides) || (w_valid && write_collides);
   assign go = (state == RUN) && (slot_timer == '0) && available && room && !hazard;
 
@@ -410,7 +399,6 @@ module part_ctrl #(
       i_select_b <= d_select_b;
       i_select_addend <= d_select_addend;
       i_first <= d_first;
-      i_at_two <= d_at_two;
       i_pop <= d_pop;
       i_action <= d_action;
       i_writes <= d_writes;
@@ -424,7 +412,6 @@ module part_ctrl #(
   assign prep_select_b = i_select_b;
   assign prep_select_addend = i_select_addend;
   assign prep_first = i_first;
-  assign prep_at_two = i_at_two;
   assign prep_pop = issue_stage[3] ? i_pop : 2'd0;
   assign prep_action = i_action;
   assign prep_writes = i_writes;
@@ -462,13 +449,16 @@ module part_ctrl #(
     end
   end
 
+  // Evaluation reads come in with the hi halves doubled
   always_ff @(posedge clk) begin
     if (go) begin
       rd_claim <= d_claim;
       rd_addr <= d_addr;
+      rd_double <= d_read_e && d_read_p;
     end else if (gather_read) begin
       rd_claim <= claim;
       rd_addr <= 6'd0;
+      rd_double <= 1'b0;
     end
   end
 
@@ -487,8 +477,10 @@ module part_ctrl #(
       cmd_done <= 1'b0;
       case (state)
         IDLE: begin
-          if (accept) begin
-            state <= (cmd_op == OP_GATHER) ? GATHER : RUN;
+          if (accept && cmd_op == OP_GATHER) begin
+            state <= GATHER;
+          end else if (accept) begin
+            state <= RUN;
           end
         end
         RUN: begin

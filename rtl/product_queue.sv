@@ -1,11 +1,13 @@
 // Products in flight through the multiplier, in issue order
 //
 // Each entry holds what the result stage needs for one product: its addend, its action
-// and the table word it will write. An entry is pushed when the operands are registered
-// and popped when the product leaves the multiplier. The controller probes the pending
-// destinations so that no read overtakes a write still in flight.
+// and the table word it will write. An entry is pushed when the multiplier takes the
+// product and popped when the product leaves it. The oldest entry sits in a head
+// register, so the result stage starts from flip-flops, and the rest wait in a ring
+// behind it. The controller probes the pending destinations so that no read overtakes
+// a write still in flight.
 module product_queue #(
-  parameter int DEPTH = 4,
+  parameter int DEPTH = 5,
   parameter int WIDTH = 130
 ) (
   input  logic             clk,
@@ -26,68 +28,118 @@ module product_queue #(
   output logic             probe_hit
 );
 
-  localparam int PTR_BITS = $clog2(DEPTH);
+  localparam int RING = DEPTH - 1;
+  localparam int PTR_BITS = $clog2(RING);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
+  logic                head_valid;
+  logic                head_writes;
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
-  logic [DEPTH-1:0]    writes;
-  logic [9:0]          dest [DEPTH];
-  logic [WIDTH-1:0]    data [DEPTH];
+  logic [PTR_BITS:0]   ring_count;
+  logic [RING-1:0]     ring_writes;
+  logic [9:0]          ring_dest [RING];
+  logic [WIDTH-1:0]    ring_data [RING];
+  logic                ring_empty;
+  logic                ring_push;
+  logic                ring_pop;
+  logic                head_from_push;
+  logic                head_load;
 
-  // Pointers, count and destinations
+  function automatic logic [PTR_BITS-1:0] step(input logic [PTR_BITS-1:0] ptr);
+    return (ptr == PTR_BITS'(RING - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
+  // A push goes to the head register only when nothing older is waiting
+  assign ring_empty = (ring_count == '0);
+  assign head_from_push = push && (pop ? ring_empty : !head_valid);
+  assign ring_push = push && !head_from_push;
+  assign ring_pop = pop && !ring_empty;
+  assign head_load = head_from_push || ring_pop;
+  assign count = COUNT_BITS'(head_valid) + COUNT_BITS'(ring_count);
+
+  // Head register
+  logic head_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_writes <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+      head_writes <= head_from_push ? push_writes : ring_writes[read_ptr];
+    end else if (pop) begin
+      head_valid <= 1'b0;
+      head_writes <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_dest <= head_from_push ? push_dest : ring_dest[read_ptr];
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (head_load | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk) begin
+    head_data <= head_from_push ? push_data : ring_data[read_ptr];
+  end
+
+  // Ring pointers, count and destinations
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      count <= '0;
-      writes <= '0;
+      ring_count <= '0;
+      ring_writes <= '0;
     end else begin
-      if (push) begin
-        write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-        writes[write_ptr] <= push_writes;
-        dest[write_ptr] <= push_dest;
+      if (ring_pop) begin
+        read_ptr <= step(read_ptr);
+        ring_writes[read_ptr] <= 1'b0;
       end
-      if (pop) begin
-        read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-        if (!(push && write_ptr == read_ptr)) begin
-          writes[read_ptr] <= 1'b0;
-        end
+      if (ring_push) begin
+        write_ptr <= step(write_ptr);
+        ring_writes[write_ptr] <= push_writes;
+        ring_dest[write_ptr] <= push_dest;
       end
-      count <= count + push - pop;
+      ring_count <= ring_count + (PTR_BITS + 1)'(ring_push) - (PTR_BITS + 1)'(ring_pop);
     end
   end
 
-  // Entry data, one gated bank an entry
-  for (genvar n = 0; n < DEPTH; n++) begin : g_entry
-    logic entry_gclk;
+  // Ring data, one gated bank an entry
+  for (genvar n = 0; n < RING; n++) begin : g_entry
+    logic             entry_gclk;
+    logic [WIDTH-1:0] value;
 
     clock_gate u_entry_gate (
       .clk     (clk),
-      .en      ((push && write_ptr == PTR_BITS'(n)) | ~rst_n),
+      .en      ((ring_push && write_ptr == PTR_BITS'(n)) | ~rst_n),
       .test_en (scan_en),
       .gclk    (entry_gclk)
     );
-
-    logic [WIDTH-1:0] value;
 
     always_ff @(posedge entry_gclk) begin
       value <= push_data;
     end
 
-    assign data[n] = value;
+    assign ring_data[n] = value;
   end
-
-  assign head_data = data[read_ptr];
-  assign head_dest = dest[read_ptr];
 
   // Pending writes against the next reads
-  always_comb begin
-    probe_hit = 1'b0;
-    for (int n = 0; n < DEPTH; n++) begin
-      if (writes[n] && ((probe_e_valid && dest[n] == probe_e) || (probe_p_valid && dest[n] == probe_p))) begin
-        probe_hit = 1'b1;
-      end
-    end
+  logic [RING:0] hit;
+
+  assign hit[RING] = head_writes && ((probe_e_valid && head_dest == probe_e) || (probe_p_valid && head_dest == probe_p));
+
+  for (genvar n = 0; n < RING; n++) begin : g_probe
+    assign hit[n] = ring_writes[n] && ((probe_e_valid && ring_dest[n] == probe_e) || (probe_p_valid && ring_dest[n] == probe_p));
   end
+
+  assign probe_hit = |hit;
 
 endmodule

@@ -35,7 +35,7 @@ module res_if (
   logic       valid_q;
   logic [127:0] high_half;
 
-  assign odd_present = {pair, 1'b1} < results;
+  assign odd_present = {1'b0, pair, 1'b1} < results;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -10,11 +10,11 @@ module round_eval (
   input  logic         scan_en,
   input  logic [255:0] e_data,
   input  logic [255:0] p_data,
-  input  logic         prep_at_two,
   output cru_pkg::qm_t e_difference,
   output cru_pkg::qm_t p_difference,
   input  logic         out_acc_s0,
   input  logic         out_acc_s2,
+  input  logic         head_acc_s2,
   input  cru_pkg::qm_t out_p,
   input  logic         acc_clear,
   input  logic         send_s0,
@@ -26,16 +26,15 @@ module round_eval (
 );
   import cru_pkg::*;
 
-  // Pair terms 2 hi - lo of E and P; the fold takes hi - lo from the same subtractors
+  // Pair terms 2 hi - lo of E and P, from words whose hi half was doubled on the way
+  // into the read data registers. The fold takes hi - lo from the same subtractors.
   pair_diff u_e_diff (
     .word       (e_data),
-    .at_two     (prep_at_two),
     .difference (e_difference)
   );
 
   pair_diff u_p_diff (
     .word       (p_data),
-    .at_two     (prep_at_two),
     .difference (p_difference)
   );
 
@@ -47,7 +46,13 @@ module round_eval (
   logic sum_gclk;
   logic load_sum;
 
-  assign total = qm_add(out_acc_s2 ? s2 : sum_data, out_p);
+  // The select comes straight from the queue head register, ahead of out_valid
+  qm_adder u_adder (
+    .a        (head_acc_s2 ? s2 : sum_data),
+    .b        (out_p),
+    .subtract (1'b0),
+    .result   (total)
+  );
   assign load_sum = acc_clear | out_acc_s0 | send_s2 | send_e | send_p;
 
   clock_gate u_s2_gate (

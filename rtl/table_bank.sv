@@ -13,6 +13,7 @@ module table_bank (
   input  logic         rd_p_en,
   input  logic [2:0]   rd_claim,
   input  logic [5:0]   rd_addr,
+  input  logic         rd_double,
   input  logic         wr_valid,
   input  logic [3:0]   wr_shard,
   input  logic [5:0]   wr_addr,
@@ -84,6 +85,8 @@ module table_bank (
   logic       e_lower;
   logic       p_upper;
   logic       p_lower;
+  logic       e_double;
+  logic       p_double;
   logic       e_new;
   logic       p_new;
 
@@ -95,12 +98,14 @@ module table_bank (
       e_pass <= ~row_pick;
       e_upper <= rd_claim[2];
       e_lower <= ~rd_claim[2];
+      e_double <= rd_double;
     end
     if (rd_p_en) begin
       p_pick <= row_pick;
       p_pass <= ~row_pick;
       p_upper <= rd_claim[2];
       p_lower <= ~rd_claim[2];
+      p_double <= rd_double;
     end
   end
 
@@ -132,9 +137,24 @@ module table_bank (
     assign p_cd[r] = ({256{p_pick[r]}} & shard_rd[12 + r]) | ({256{p_pass[r]}} & p_cd[r + 1]);
   end
 
-  // Band stage and read data registers
-  logic e_gclk;
-  logic p_gclk;
+  // Band stage and read data registers. For an evaluation read the hi half is doubled on
+  // the way in, which modulo 2^31 - 1 is a one-bit rotation of each lane, so that the
+  // pair term 2 hi - lo needs one subtractor and no select after the register.
+  logic [255:0] e_word;
+  logic [255:0] p_word;
+  logic         e_gclk;
+  logic         p_gclk;
+
+  assign e_word = ({256{e_upper}} & e_cd[0]) | ({256{e_lower}} & e_ab[0]);
+  assign p_word = ({256{p_upper}} & p_cd[0]) | ({256{p_lower}} & p_ab[0]);
+
+  function automatic logic [127:0] doubled(input logic [127:0] half);
+    logic [127:0] result;
+    for (int k = 0; k < 4; k++) begin
+      result[32*k +: 32] = {1'b0, half[32*k +: 30], half[32*k + 30]};
+    end
+    return result;
+  endfunction
 
   clock_gate u_e_data_gate (
     .clk     (clk),
@@ -151,11 +171,11 @@ module table_bank (
   );
 
   always_ff @(posedge e_gclk) begin
-    e_data <= ({256{e_upper}} & e_cd[0]) | ({256{e_lower}} & e_ab[0]);
+    e_data <= {e_double ? doubled(e_word[255:128]) : e_word[255:128], e_word[127:0]};
   end
 
   always_ff @(posedge p_gclk) begin
-    p_data <= ({256{p_upper}} & p_cd[0]) | ({256{p_lower}} & p_ab[0]);
+    p_data <= {p_double ? doubled(p_word[255:128]) : p_word[255:128], p_word[127:0]};
   end
 
 endmodule

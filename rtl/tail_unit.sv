@@ -1,18 +1,16 @@
 // Rounds 8 and 9 on the gathered tables
-// After the gather the memory holds E_i and P_i of claim i for each quarter q at 16q + 2i (+1 for P).
-// Five passes run over it: evaluate round 8 (pairs over x7), fold with r_8, evaluate round 9 (pairs
-// over x8), fold with r_9, and the check products E_i(r) P_i(r). Every pass works in three-cycle
-// slots: two reads, then the product is issued from the first operand's register and the second
-// operand as it comes from the memory, and that cycle is free for the write of a folded entry. One
-// subtractor forms the operands (2 hi - lo for an evaluation, hi - lo for a fold) and one adder the
-// results. Fold results go to fresh addresses (64 + 4i + 2 x8 + t after round 8, 96 + 2i + t after
-// round 9), and the lo operand of each fold waits in a short queue until its product returns. The
-// combiner's products share the multiplier and win any conflict.
+// Five passes run over the gathered entries (E_i and P_i of quarter q at 16q + 2i and 16q + 2i + 1):
+// evaluate round 8 over x7, fold with r_8, evaluate round 9 over x8, fold with r_9, and the check
+// products E_i(r) P_i(r). Each pass runs in three-cycle slots of two reads and one product, and the
+// free cycle writes a folded entry (to 64 + 4i + 2 x8 + t after round 8, 96 + 2i + t after round 9).
+// A fold's lo operand waits in a short queue until its product returns, and the combiner's products
+// share the multiplier with priority.
 module tail_unit (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         job_start,
+  input  logic         job_active,
   input  logic [3:0]   claims,
   input  logic         go,
   output logic         done,
@@ -60,6 +58,10 @@ module tail_unit (
   logic [5:0]   slots;
   logic [1:0]   phase;
   logic [4:0]   outstanding;
+  logic         pending;
+  logic [1:0]   pending_dest;
+  logic [6:0]   pending_addr;
+  logic         pending_fold;
 
   logic         slot_fold;
   logic         slot_double;
@@ -68,10 +70,14 @@ module tail_unit (
   logic [6:0]   read_addr_b;
   logic [6:0]   write_addr;
 
+  logic         rotate;
+  logic         use_low_a;
+  logic         use_low_b;
+  logic         use_reg_a;
+  qm_t          read_reg;
   qm_t          reg_a;
   qm_t          low_a;
   qm_t          low_b;
-  qm_t          read_value;
   qm_t          minuend;
   qm_t          subtrahend;
   qm_t          operand;
@@ -79,8 +85,6 @@ module tail_unit (
   qm_t          result;
 
   qm_t [QUEUE_DEPTH-1:0] queue;
-  logic [1:0]   queue_head;
-  logic [1:0]   queue_tail;
   logic [1:0]   queue_count;
   logic         queue_push;
   logic         queue_pop;
@@ -93,10 +97,12 @@ module tail_unit (
 
   logic         issue_request;
   logic         issue;
+  logic         advance;
   logic         reading;
   logic         writing;
   logic         retire;
 
+  logic         mul_clk;
   logic         mul_in_valid;
   logic         mul_in_ready;
   qm_t          mul_in_a;
@@ -143,10 +149,13 @@ module tail_unit (
     endcase
   end
 
-  // Slot phases: read the first entry, read the second, issue
-  assign issue_request = active && phase == 2'd2 && !comb_req && !(slot_fold && queue_count == 2'(QUEUE_DEPTH));
+  // Slot phases: issue the last slot's product and read the first entry, read the second, form the
+  // first operand. The subtractor selects are registered with the phase.
+  assign issue_request = active && phase == 2'd0 && pending && !comb_req &&
+                         !(pending_fold && queue_count == 2'(QUEUE_DEPTH));
   assign issue = issue_request && mul_in_ready;
-  assign reading = (active && phase == 2'd0 && step != slots) || (phase == 2'd1);
+  assign advance = active && phase == 2'd0 && (!pending || issue);
+  assign reading = (advance && step != slots) || (phase == 2'd1);
   assign writing = write_valid && !reading;
 
   always_ff @(posedge clk) begin
@@ -155,7 +164,12 @@ module tail_unit (
       active <= 1'b0;
       step <= '0;
       phase <= 2'd0;
+      pending <= 1'b0;
       done <= 1'b0;
+      rotate <= 1'b0;
+      use_low_a <= 1'b0;
+      use_low_b <= 1'b0;
+      use_reg_a <= 1'b0;
     end else begin
       done <= 1'b0;
       if (go) begin
@@ -163,59 +177,77 @@ module tail_unit (
       end
       case (phase)
         2'd0: begin
-          if (active && step != slots) begin
-            phase <= 2'd1;
-          end else if (active && outstanding == 5'd0 && !write_valid) begin
-            step <= '0;
-            if (pass != PASS_CHECK) begin
-              pass <= pass + 3'd1;
-            end
-            if (!slot_fold) begin
-              active <= 1'b0;
-              done <= 1'b1;
+          if (advance) begin
+            pending <= 1'b0;
+            if (step != slots) begin
+              phase <= 2'd1;
+            end else if (!pending && outstanding == 5'd0 && !write_valid) begin
+              step <= '0;
+              if (pass != PASS_CHECK) begin
+                pass <= pass + 3'd1;
+              end
+              if (!slot_fold) begin
+                active <= 1'b0;
+                done <= 1'b1;
+              end
             end
           end
         end
         2'd1: begin
           phase <= 2'd2;
+          rotate <= slot_double;
+          use_low_a <= slot_double;
+          use_low_b <= 1'b0;
+          use_reg_a <= 1'b0;
         end
         default: begin
-          if (issue) begin
-            phase <= 2'd0;
-            step <= step + 6'd1;
-          end
+          phase <= 2'd0;
+          pending <= 1'b1;
+          step <= step + 6'd1;
+          rotate <= slot_double;
+          use_low_a <= 1'b0;
+          use_low_b <= slot_double;
+          use_reg_a <= slot_fold;
         end
       endcase
     end
   end
 
-  // Operands from the memory: lo entries as read, a fold's hi as hi - lo, an evaluation's hi as
-  // 2 hi - lo. Doubling modulo 2^31 - 1 is a rotation of each lane, and subtracting zero adds p.
-  assign read_value = qm_from_bus(mem_rd);
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      minuend[31*k +: 31] = slot_double ? {read_value[31*k +: 30], read_value[31*k+30]} : read_value[31*k +: 31];
-    end
-    if (slot_double && phase == 2'd1) begin
-      subtrahend = low_a;
-    end else if (slot_double) begin
-      subtrahend = low_b;
-    end else if (slot_fold && phase == 2'd2) begin
-      subtrahend = reg_a;
-    end else begin
-      subtrahend = QM_ZERO;
+  always_ff @(posedge clk) begin
+    if (phase == 2'd2) begin
+      pending_dest <= slot_dest;
+      pending_addr <= write_addr;
+      pending_fold <= slot_fold;
     end
   end
 
-  assign operand = qm_add(minuend, ~subtrahend);
+  // Operands: lo entries as read (less zero), a fold's hi as hi - lo, an evaluation's hi as 2 hi - lo.
+  // Doubling modulo 2^31 - 1 is a rotation of each lane by one bit.
+  always_ff @(posedge clk) begin
+    read_reg <= qm_from_bus(mem_rd);
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      minuend[31*k +: 31] = rotate ? {read_reg[31*k +: 30], read_reg[31*k+30]} : read_reg[31*k +: 31];
+    end
+  end
+
+  assign subtrahend = ({124{use_low_a}} & low_a) | ({124{use_low_b}} & low_b) | ({124{use_reg_a}} & reg_a);
+
+  qm_adder u_subtractor (
+    .a        (minuend),
+    .b        (subtrahend),
+    .subtract (1'b1),
+    .result   (operand)
+  );
 
   reg_bank #(
     .WIDTH (124)
   ) u_reg_a (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (phase == 2'd1),
+    .load    (phase == 2'd2),
     .d       (operand),
     .q       (reg_a)
   );
@@ -225,23 +257,31 @@ module tail_unit (
   ) u_low (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (issue && slot_dest == DEST_S0),
+    .load    (issue && pending_dest == DEST_S0),
     .d       ({operand, reg_a}),
     .q       ({low_b, low_a})
   );
 
   // Shared multiplier
   assign mul_in_valid = comb_req || issue_request;
-  assign mul_in_a = comb_req ? comb_a : (slot_fold ? challenge : reg_a);
+  assign mul_in_a = comb_req ? comb_a : (pending_fold ? challenge : reg_a);
   assign mul_in_b = comb_req ? comb_b : operand;
-  assign mul_in_tag = comb_req ? {7'd0, DEST_COMB} : {write_addr, slot_dest};
+  assign mul_in_tag = comb_req ? {7'd0, DEST_COMB} : {pending_addr, pending_dest};
   assign comb_grant = comb_req && mul_in_ready;
+
+  // The multiplier is clocked only during a job, and in reset so that its valid bits clear
+  clock_gate u_mul_gate (
+    .clk     (clk),
+    .en      (job_active || !rst_n),
+    .test_en (scan_en),
+    .gclk    (mul_clk)
+  );
 
   ext_mul #(
     .MULTS    (3),
     .TAG_BITS (9)
   ) u_ext_mul (
-    .core_clk  (clk),
+    .core_clk  (mul_clk),
     .rst_n     (rst_n),
     .in_valid  (mul_in_valid),
     .in_ready  (mul_in_ready),
@@ -270,11 +310,16 @@ module tail_unit (
     case (mul_out_tag[1:0])
       DEST_S0: result_base = acc_s0;
       DEST_S2: result_base = acc_s2;
-      default: result_base = queue[queue_head];
+      default: result_base = queue[0];
     endcase
   end
 
-  assign result = qm_add(result_base, mul_out_p);
+  qm_adder u_adder (
+    .a        (result_base),
+    .b        (mul_out_p),
+    .subtract (1'b0),
+    .result   (result)
+  );
 
   assign acc_s0_load = go || (mul_out_valid && mul_out_tag[1:0] == DEST_S0);
   assign acc_s2_load = go || (mul_out_valid && mul_out_tag[1:0] == DEST_S2);
@@ -299,34 +344,46 @@ module tail_unit (
     .q       (acc_s2)
   );
 
-  // Lo operands of folds in flight
-  assign queue_push = issue && slot_fold;
+  // Lo operands of folds in flight, oldest in entry 0
+  assign queue_push = issue && pending_fold;
   assign queue_pop = mul_out_valid && mul_out_tag[1:0] == DEST_FOLD;
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
-    reg_bank #(
-      .WIDTH (124)
-    ) u_entry (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .load    (queue_push && queue_tail == 2'(e)),
-      .d       (reg_a),
-      .q       (queue[e])
-    );
+    logic write_new;
+
+    assign write_new = queue_push && (2'(e) == queue_count - {1'b0, queue_pop});
+
+    if (e + 1 < QUEUE_DEPTH) begin : g_shift
+      logic shift_in;
+
+      assign shift_in = queue_pop && (2'(e + 1) < queue_count);
+
+      reg_bank #(
+        .WIDTH (124)
+      ) u_entry (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .load    (shift_in || write_new),
+        .d       (shift_in ? queue[e + 1] : reg_a),
+        .q       (queue[e])
+      );
+    end else begin : g_last
+      reg_bank #(
+        .WIDTH (124)
+      ) u_entry (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .load    (write_new),
+        .d       (reg_a),
+        .q       (queue[e])
+      );
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_start) begin
-      queue_head <= '0;
-      queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_push) begin
-        queue_tail <= (queue_tail == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_tail + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_head <= (queue_head == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_head + 2'd1;
-      end
       queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
     end
   end

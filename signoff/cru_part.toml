@@ -19,6 +19,25 @@ sdc = ["constraints/cru_part.shift.sdc"]
 name = "bist"
 sdc = ["constraints/cru_part.bist.sdc"]
 
+# Partition port budgets, the specification's (Didcot-CRU design specification, Partition ports)
+[[timing.port]]
+name = ["clk_en"]
+input_ns = [0.05, 0.4]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.05, 0.6]
+output_ns = [0.05, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.sv"]

@@ -19,6 +19,43 @@ sdc = ["constraints/cru_top.shift.sdc"]
 name = "bist"
 sdc = ["constraints/cru_top.bist.sdc"]
 
+# Shift mode keeps the functional budgets on the 10 ns clocks
+[[timing.port]]
+name = ["ld_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["rs_*", "ch_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+# Test ports, the specification's (Didcot-CRU design specification, Test)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Scan ports carry nothing in func and bist
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+output_ns = [0.0, 0.5]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/fakeram7_128x64.sv"]

@@ -122,4 +122,7 @@ dict for {vt count} $flavours {
   puts [format "cells %s: %d (%.1f%%)" $vt $count [expr {100.0 * $count / $cells}]]
 }
 
+# Supplies of the cells added in this stage
+global_connect
+
 write_db $part_dir/3_place.odb

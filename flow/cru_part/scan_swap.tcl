@@ -49,4 +49,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $gates clock gates with SE on scan_en"
 
+# Supplies of the cells added in this stage
+global_connect
+
 write_db $part_dir/2_3_scan.odb
