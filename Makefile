@@ -71,4 +71,10 @@ $(PART)/2_3_scan.odb: $(PART)/scan.stamp
 $(eval $(call stamp,$(PART)/place.stamp,$(PART)/2_3_scan.odb $(PART_FLOW)/place.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
 $(PART)/3_place.odb: $(PART)/place.stamp
 	$(call PART_RUN,place)
+include flow/cru_top/top.mk
 include flow/checks.mk
+
+# Landing checks, the README's test command
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) scripts/ci.sh

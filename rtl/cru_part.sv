@@ -1,8 +1,8 @@
-// Didcot-CRU partition: one quarter of the hypercube for up to eight claims
+// Didcot-CRU partition, one quarter of the hypercube for up to eight claims
 //
 // The partition holds E_i and P_i for its quarter in sixteen table shards and runs the
-// passes that the top commands: expansion of the E tables, round evaluation, fold with
-// evaluation, the last fold and the gather of the single entries. One extension
+// passes that the top commands, which are the expansion of the E tables, round evaluation,
+// fold with evaluation, the last fold and the gather of the single entries. One extension
 // multiplier serves every pass, fed once a slot by part_ctrl. Every input but clk_en is
 // registered here, behind the entry clock gate, and every output leaves a register.
 module cru_part (

@@ -76,7 +76,7 @@ module eq_expand #(
     assign element[n] = value;
   end
 
-  // Point factor f(z, b): z for b = 1 and 1 - z for b = 0
+  // Point factor f(z, b), which is z for b = 1 and 1 - z for b = 0
   qm_t  next;
   qm_t  point;
   qm_t  one_minus;
@@ -88,8 +88,8 @@ module eq_expand #(
   assign point = prep_first ? next : head;
   assign bit_value = prep_first ? quarter[0] : quarter[1];
 
-  // 1 - z needs no adder: -z is the complement of a lane unless the lane is zero,
-  // and only lane 0 adds one.
+  // 1 - z needs no adder. The negative of a nonzero lane is its complement, and only
+  // lane 0 adds one.
   always_comb begin
     if (point[30:0] == 31'd0) begin
       one_minus[30:0] = 31'd1;

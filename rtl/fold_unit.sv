@@ -28,7 +28,7 @@ module fold_unit (
 );
   import cru_pkg::*;
 
-  // Action bits: 0 s(0), 1 s(2), 2 write lo, 3 write split pair, 4 hold lo, 5 write pair
+  // Action bits, from 0: s(0), s(2), write lo, write split pair, hold lo, write pair
   logic write_lo;
   logic write_split;
   logic hold_lo;
@@ -54,8 +54,8 @@ module fold_unit (
   );
 
   // Write register. The first fold result of a word waits in the lo half until the
-  // second arrives; a write never waits more than one cycle, so the register is free
-  // whenever a result arrives.
+  // second arrives. A write waits at most one cycle, so the register is always free
+  // when a result arrives.
   logic load_lo;
   logic load_hi;
   logic load_word;
@@ -117,5 +117,8 @@ module fold_unit (
   assign w_data = {w_hi, w_lo};
 
   assert property (@(posedge clk) !rst_n || !load_lo || !w_valid || w_taken);
+
+  // Table words come only while the partition is idle
+  assert property (@(posedge clk) !rst_n || !table_valid || !(write_any || hold_lo));
 
 endmodule

@@ -122,8 +122,8 @@ module part_ctrl #(
   // goes word by word and claim by claim, E(0) P(0) then E(2) P(2). A fold-and-evaluate
   // pass issues the four fold products of a group (new word b, claim i) and after each
   // group the two evaluation products of the group LAG groups back, so that the folded
-  // words are written before they are read again. At eight claims no product waits;
-  // with fewer claims the small expansion levels and the last groups of a pass wait for
+  // words are written before they are read again. At eight claims no product waits.
+  // With fewer claims the small expansion levels and the last groups of a pass wait for
   // their own writes, up to one multiplier latency each.
 
   // Product at the current position
@@ -172,7 +172,7 @@ module part_ctrl #(
         n_pop = 2'd1;
         n_action[ACT_WRITE_LO] = 1'b1;
       end else begin
-        // Entry t is half t[0] of word t / 2; an even entry reuses the word just read
+        // Entry t is half t[0] of word t / 2, and an even entry reuses the word just read
         n_select_a[A_E_HI] = entry[0];
         n_select_a[A_E_LO] = !entry[0];
         n_select_b[B_HEAD] = 1'b1;
@@ -235,7 +235,7 @@ module part_ctrl #(
   logic [5:0] d_action;
   logic [9:0] d_dest;
 
-  // Registered one cycle after the positions move; the next decision is INTERVAL away
+  // Registered one cycle after the positions move, in time for the next decision
   always_ff @(posedge clk) begin
     d_select_a <= n_select_a;
     d_select_b <= n_select_b;
@@ -417,7 +417,7 @@ module part_ctrl #(
   assign prep_writes = i_writes;
   assign prep_dest = i_dest;
 
-  // Gather: E and P of one claim every other cycle
+  // Gather reads E and P of one claim every other cycle
   logic       gather_read;
   logic       gather_wait;
   logic       gather_issued;

@@ -1,7 +1,7 @@
 // Products in flight through the multiplier, in issue order
 //
-// Each entry holds what the result stage needs for one product: its addend, its action
-// and the table word it will write. An entry is pushed when the multiplier takes the
+// Each entry holds what the result stage needs for one product, which is its addend,
+// its action and the table word it will write. An entry is pushed when the multiplier takes the
 // product and popped when the product leaves it. The oldest entry sits in a head
 // register, so the result stage starts from flip-flops, and the rest wait in a ring
 // behind it. The controller probes the pending destinations so that no read overtakes

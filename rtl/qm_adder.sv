@@ -14,14 +14,14 @@ module qm_adder (
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic [30:0] x;
     logic [30:0] y;
-    logic [31:0] sum;
+    logic [30:0] sum;
     logic [32:0] sum_plus_one;
 
     assign x = a[31*k +: 31];
     assign y = subtract ? ~b[31*k +: 31] : b[31*k +: 31];
-    assign sum = {1'b0, x} + {1'b0, y};
+    assign sum = x + y;
     assign sum_plus_one = {1'b0, x, 1'b1} + {1'b0, y, 1'b1};
-    assign result[31*k +: 31] = sum_plus_one[32] ? sum_plus_one[31:1] : sum[30:0];
+    assign result[31*k +: 31] = sum_plus_one[32] ? sum_plus_one[31:1] : sum;
   end
 
 endmodule

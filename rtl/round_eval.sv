@@ -1,4 +1,4 @@
-// Round evaluation: pair terms, s(0) and s(2) accumulators and the sum port
+// Round evaluation with pair terms, s(0) and s(2) accumulators and the sum port
 //
 // For a pair (lo, hi) of E and of P the products lo_E lo_P and (2 hi_E - lo_E)(2 hi_P - lo_P)
 // are accumulated into s(0) and s(2) over all claims and pairs of a pass. The two

@@ -1,4 +1,4 @@
-// 64 x 256 SRAM wrapper: macro clock gate, BIST port select and the macro
+// 64 x 256 SRAM wrapper with the macro clock gate, BIST port select and the macro
 module sram_64x256 (
   input  logic         clk,
   input  logic         rst_n,

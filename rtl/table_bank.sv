@@ -119,7 +119,7 @@ module table_bank (
     end
   end
 
-  // Claim select chains: channel AB holds claims 0..3, channel CD claims 4..7
+  // Claim select chains, claims 0..3 in channel AB and 4..7 in channel CD
   logic [255:0] e_ab [4];
   logic [255:0] e_cd [4];
   logic [255:0] p_ab [4];
