@@ -78,3 +78,11 @@ include flow/checks.mk
 .PHONY: ci
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
+
+# Partition picture, from a DEF of its placed database
+.PHONY: picture-part
+picture-part: $(PART)/3_place.png
+
+$(PART)/3_place.png: $(PART)/3_place.odb $(PART_FLOW)/picture.py
+	echo 'read_db $(PART)/3_place.odb; write_def $(PART)/3_place.def' | $(OPENROAD) -no_init -exit > $(PART)/logs/def.log 2>&1
+	python3 $(PART_FLOW)/picture.py $(PART)/3_place.def $@

@@ -94,7 +94,8 @@ the plan and the testbench run or sign-off check that now covers it.
      - serious
      - The levels share 1.6%, the top 1.1% and a partition 0.5%, locked as their IR limits, and
        bumps are fed under their pads.
-     - sign-off IR at both levels, with the clock-cell sum of the two
+     - open (physical, after routing). Static IR at both levels in the full sign-off run, with
+       the clock-cell sum of the two, not run yet
    * - 14
      - ``clk_en`` registered inside the partition could never reopen the gate behind it, and
        ahead of the partition's tree it would be clocked 150 to 300 ps early and fail the port
@@ -143,7 +144,7 @@ A second reading of the fixed plan found four more cases.
      - moderate
      - Each partition's measured virus power is applied at its M6 pins (integration notes,
        section Power, and design specification, section Power grid and IR drop).
-     - not built yet, a physical check after routing (sign-off IR at the top)
+     - open (physical, after routing). Sign-off IR at the top with these loads, not run yet
    * - 20
      - The port delays have no stated clock reference.
      - moderate

@@ -1,7 +1,7 @@
 Didcot-CRU integration notes
 ============================
 
-Didcot-CRU is delivered as a hard block of 498 x 526 um. It routes signals on M1 to M7 and uses
+Didcot-CRU is delivered as a hard block of about 537 x 565 um. It routes signals on M1 to M7 and uses
 M8 and M9 for its power grid, so the chip routes nothing over it. Inside it four copies of the
 partition ``cru_part`` stand around a horizontal spine of top logic, and every pin sits where its
 data flow meets the spine. The pins, budgets and protocols are given in the Didcot-CRU design

@@ -286,8 +286,8 @@ Eight claims take 1 + 48 + 2,048 = 2,097 beats.
 The source must follow ``ld_ready`` on every beat. It is 0 during a core reset, while
 ``mbist_en`` is 1, while a job runs (from the acceptance of the last load beat until the last
 result beat is accepted) and while a loaded job waits for CTRL.ENABLE. It is also 0 for one cycle
-after each descriptor beat that carries two elements, because the descriptor memory writes one
-element a cycle. When no job is loaded, beats without ``ld_first`` are accepted and discarded.
+after each descriptor beat, because the descriptor memory writes one element a cycle and the
+beat's second element is held for that cycle. When no job is loaded, beats without ``ld_first`` are accepted and discarded.
 
 The job starts in the cycle after its last beat is accepted if CTRL.ENABLE, as seen through its
 synchronizer, is 1, and otherwise when it becomes 1.
@@ -441,9 +441,11 @@ OKAY.
      - the job number of the last status beat
 
 Partition macro N is E_N for N = 0 to 7 and P_{N-8} for N = 8 to 15. IRQ.DONE is set when a
-job's status beat is accepted, and ``ahb_irq`` is DONE and IRQ_EN. CTRL.ENABLE reaches the core
-through a synchronizer, and CTRL.TAG is sampled by the core at the job start without one, so
-software writes TAG with or before ENABLE. Software should give consecutive jobs different tags,
+job's status beat is accepted, and ``ahb_irq`` is DONE and IRQ_EN. The core signals each accepted
+status beat by flipping a toggle, which crosses to the fabric side, and only a reset of both
+domains clears it. CTRL.ENABLE and CTRL.TAG reach the core through synchronizers, and the core
+sees ENABLE one cycle later than TAG, so a TAG written with or before ENABLE has settled when the
+job starts and samples it. Software should give consecutive jobs different tags,
 so that a late challenge of an aborted job is never taken by the next one. Each STATUS bit
 crosses through its own synchronizer and JOBS as a Gray count, so a change in the core is visible
 within four fabric cycles. The BIST_FAIL registers load while the synchronized MBIST_DONE is 1 and
@@ -598,7 +600,8 @@ from the assertion until the refill of the synchronizers ends, at the sixth risi
 first read after it returns live status. A transfer whose address phase was accepted on the bus
 while ``fab_rst_n`` was low, or whose data phase was pending when it fell, ends after the refill
 with the two-cycle ERROR response, its write dropped and its read data zero. The flip-flops that
-track such a transfer follow the bus and are not cleared by the reset. A transfer accepted during
+track such a transfer follow the bus and are not cleared by the reset, and they judge whether the
+transfer met the reset on the ``fab_rst_n`` pin itself, not on the synchronized reset. A transfer accepted during
 the refill completes normally once ``ahb_hreadyout`` rises.
 
 A fabric reset does not set IRQ.DONE, and a job that ends during the fabric reset or its refill

@@ -68,7 +68,8 @@ and uses Karatsuba at both levels::
 
 So an extension product is nine base products and some additions. The multiplication by 2 + i
 needs no multiplier. A base product is 31 x 31 bits reduced mod p. Because 2^31 = 1 mod p, the
-high half of a product folds onto the low half with an add, and an end-around carry finishes it.
+partial product of bit j is the multiplicand rotated left by j, so the 31 rows are summed with
+carries that wrap from bit 30 into bit 0, and an end-around carry finishes it.
 Halving, which the running claim needs, adds p to an odd value before the shift.
 
 
@@ -140,7 +141,10 @@ Rounds 8 and 9 at the top
 
 The tail unit runs the last two rounds on the gathered entries with its own ``ext_mul``, first on
 the pairs over x7 (quarters 0 and 1, 2 and 3), then, after folding with r_8, on the pair over x8.
-It folds with r_9 last, which leaves E_i(r) and P_i(r).
+It folds with r_9 last, which leaves E_i(r) and P_i(r). The gathered entry of table t (0 for E_i,
+1 for P_i) from quarter q is at address 16q + 2i + t. Folded entries go to fresh addresses of the
+same memory rather than over their inputs, 64 + 4i + 2 x8 + t after round 8 and 96 + 2i + t after
+round 9. The result beats read P_i(r) from 96 + 2i + 1.
 
 Running claim and its check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,14 +204,19 @@ Top units
 ~~~~~~~~~
 
 ``ld_if`` holds the load port registers, decodes the header, checks the framing, writes the
-descriptor memory through a one-element holding register and routes table words to the
-partitions.
+descriptor memory and routes table words to the partitions. A descriptor beat carries two
+elements, so its beat register holds it for a second cycle while the first is written, and
+``ld_ready`` is low for that cycle after every descriptor beat.
 
 ``res_if`` sends the status beat and the result beats from the gathered-table memory.
 
 ``job_seq`` steps the job through its phases, broadcasts the partition commands, feeds the
 descriptor elements, gathers one partition at a time and drives each partition's ``rst_n`` and
-``clk_en``. It also holds the job status and the job count.
+``clk_en``. It also holds the job status and the job count. CTRL.TAG reaches it through
+``cdc_sync`` like ENABLE, and ENABLE is delayed one more core cycle, so a TAG written together
+with ENABLE has settled by the time the job starts and samples it. A job's end flips a toggle that ``ahb_regs`` turns
+into IRQ.DONE. Only a reset of both domains clears the toggle, because a core reset alone must
+neither lose an end that is still crossing nor make a false one.
 
 ``combiner`` adds the four partitions' round sums, tags and sends them, and keeps the running
 claim and its check.
@@ -217,9 +226,13 @@ job tag, and fans it out to the four partitions. Other challenges are dropped an
 
 ``tail_unit`` runs rounds 8 and 9 with its own ``ext_mul``, shared with the combiner.
 
-``ahb_regs`` is the AHB-Lite slave on the fabric clock. ``cdc_sync`` is the two-flip-flop
-synchronizer used for every crossing. ``mbist_ctrl`` runs March C- on all 68 macros.
-``reset_sync`` releases each domain's reset. ``sram_128x64`` wraps the top's macros like the
+``ahb_regs`` is the AHB-Lite slave on the fabric clock. The flip-flops that track a transfer
+through a fabric reset, so that it ends with ERROR, are not reset and look at the raw ``fab_rst_n``
+pin rather than the synchronized reset, so a transfer taken after the pin rises completes
+normally.
+
+``cdc_sync`` is the two-flip-flop synchronizer used for every crossing. ``mbist_ctrl`` runs
+March C- on all 68 macros. ``reset_sync`` releases each domain's reset. ``sram_128x64`` wraps the top's macros like the
 partition's wrapper.
 
 
@@ -245,7 +258,7 @@ Memories
    * - gathered tables
      - fakeram7_128x64
      - 2 (``u_gather_lo``, ``u_gather_hi``)
-     - the 64 gathered entries and the tail unit's folded entries
+     - the 64 gathered entries (0 to 63) and the tail unit's folded entries (64 to 111)
 
 Every macro sits behind a wrapper that holds its clock gate, the BIST input multiplexer and the
 macro instance ``u_macro``. The gate opens for an access, for BIST and during reset. The kit ships
@@ -265,92 +278,144 @@ passes in lockstep.
 
 .. list-table:: Products a partition at c = 8
    :header-rows: 1
-   :widths: 22 18 40 20
+   :widths: 18 16 36 14 16
 
    * - pass
      - command
      - products
-     - cycles
+     - cycles at 3 a product
+     - measured
    * - expand
      - OP_EXPAND
      - 8 x (2 + 127) = 1,032
      - 3,096
+     - 3,117
    * - round 1
      - OP_EVAL
      - 8 x 64 pairs x 2 = 1,024
      - 3,072
+     - 3,087
    * - round 2
      - OP_FOLD_EVAL
      - 16 x 64 + 8 x 32 x 2 = 1,536
      - 4,608
+     - 4,623
    * - round 3
      - OP_FOLD_EVAL
      - 16 x 32 + 8 x 16 x 2 = 768
      - 2,304
+     - 2,319
    * - round 4
      - OP_FOLD_EVAL
      - 16 x 16 + 8 x 8 x 2 = 384
      - 1,152
+     - 1,167
    * - round 5
      - OP_FOLD_EVAL
      - 16 x 8 + 8 x 4 x 2 = 192
      - 576
+     - 591
    * - round 6
      - OP_FOLD_EVAL
      - 16 x 4 + 8 x 2 x 2 = 96
      - 288
+     - 303
    * - round 7
      - OP_FOLD_EVAL
      - 16 x 2 + 8 x 1 x 2 = 48
      - 144
+     - 159
    * - fold with r_7
      - OP_FOLD
      - 16 x 1 = 16
      - 48
+     - 62
+   * - gather
+     - OP_GATHER
+     - none
+     -
+     - 22
    * - total
      -
      - 5,096
      - 15,288
+     - 15,450
 
 A fold pass makes one product for every new entry of the sixteen tables, and an evaluation two for
-every pair of each claim. The rest of the job adds the following.
+every pair of each claim. The measured column is taken from the ``+test=workload`` run. Each pass
+takes its issue cycles and 14 to 21 more to drain, and each partition's gather pass takes 22
+cycles. The rest of the job adds the following.
 
 .. list-table:: Whole job at c = 8
    :header-rows: 1
-   :widths: 60 20
+   :widths: 60 20 20
 
    * - part
-     - cycles
+     - estimate
+     - measured
    * - partition passes (above)
      - 15,288
+     - 15,450
    * - tail unit, 108 products at 3 cycles (rounds 8 and 9 with 32 + 32 + 16 + 16, the check
        with 8, the running claim after r_8 and r_9 with 4)
      - 324
+     - 569 with the two rows below
    * - one drain in each of the 9 partition passes and 3 tail passes, about 17 cycles from the
        last issue to the last write, and about 9 more in a round for the sums to reach the port
        and the challenge to reach the operands
      - about 280
-   * - start (first descriptor elements reach the partitions), gather (4 x 16 beats plus
-       turn-around), status and result beats
+     -
+   * - start (first descriptor elements reach the partitions), gather of the other three
+       partitions, status and result beats
      - about 100
+     -
    * - total
      - about 16,000
+     - 16,019
 
 The running claim's updates for rounds 1 to 7 and C_0 overlap the partition passes and cost
-nothing. The margin is about 1,000 cycles (6%), or about 80 cycles a pass. It holds only if every
-pass keeps the multiplier issuing across claims and words with a single drain at its end. One lost
-slot a word in round 1 alone (512 words) would cost 1,536 cycles. The ``+test=workload`` run
-measures the figure.
+nothing. The measured job leaves a margin of 981 cycles (5.8%). It holds only because every pass
+keeps the multiplier issuing across claims and words with a single drain at its end. One lost
+slot a word in round 1 alone (512 words) would cost 1,536 cycles.
 
 Number of multipliers
 ~~~~~~~~~~~~~~~~~~~~~
 
-The multiplier count MULTS may be 2 to 4, and we use 3. With 2 the interval is ceil(9/2) = 5 cycles,
-so the products alone take (5,096 + 108) x 5 = 26,020 cycles and the job misses the limit by more
-than half. With 4 the interval is ceil(9/4) = 3, the same as with 3, so the fourth multiplier adds
-area and no speed. At 3 the nine base products of a product fill three cycles exactly. The partition
-is estimated at 26,000 cells with three multipliers. The count measured at each synthesis is
-recorded in the run records (runs/), against the specification's ceiling of 52,000.
+The multiplier count MULTS may be 2 to 4, and we use 3 because it is the smallest value that
+meets the cycle limit. With 2 the interval is ceil(9/2) = 5 cycles, so the products alone take
+(5,096 + 108) x 5 = 26,020 cycles, and a job takes about 26,000 cycles against the limit of
+17,000. Its ``ext_mul`` would be 20,605 cells. With 4 the interval is ceil(9/4) = 3, the same as
+with 3, so the fourth multiplier gives no faster rate and costs 30,872 cells in ``ext_mul``. At 3
+the nine base products of a product fill three cycles exactly.
+
+Both levels are well above their estimates at MULTS = 3, and the reason is the multiplier.
+
+.. list-table:: Cell counts at synthesis (slow corner, MULTS = 3)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - level
+     - estimate
+     - measured
+     - of which ``ext_mul``
+   * - partition
+     - 26,000
+     - 57,039
+     - about 25,500
+   * - top, its own cells
+     - 15,000
+     - 53,774
+     - about 25,500 (tail unit)
+
+Each ``ext_mul`` holds three 31 x 31 multipliers that sum rotated partial products in carry-save
+trees, the operand registers and two levels of Karatsuba pre-adders, and the recombination of
+nine products into each output lane, all pipelined for 1.0 GHz at the slow corner. That is about
+half the partition and more than half the top, far more than the estimates allowed for it.
+The counts are what the function needs. Nothing was padded and nothing was cut to meet the
+estimates, and the partition stays below 1.5 times the specification's 52,000, the
+bound of the sign-off size check. The top's 50,128 logic cells (buffers and ties aside) exceed its
+bound of 45,000, which is listed as open. The count measured
+at each synthesis is recorded in the run records (runs/).
 
 
 Clocks, resets and modes
@@ -417,14 +482,16 @@ Partition
 ~~~~~~~~~
 
 The partition is drawn as the north-west copy (R0) with its spine edge at the bottom. A band of
-about 40 um along the bottom edge holds the interface registers, control, the multiplier and the
+61.56 um along the bottom edge holds the interface registers, control, the multiplier and the
 datapath. Above it stand four columns A to D of four macros each. Columns A and C are mirrored
 (MY) so that their pins face east, and B and D stay at R0 facing west, which gives two channels
 with pins on both sides. Column A holds E_0 to E_3 (row 0 nearest the band), B holds P_0 to P_3,
 C holds E_4 to E_7 and D holds P_4 to P_7. The claim selects run along the channels and open into
 the band, which is where we expect the IR hot spot.
 
-The outline follows from 48% utilization, counted as cells plus macros over the core:
+The outline follows from 48% utilization at the start, counted as cells plus macros over the
+core. It was first sized on an estimate of 3,400 um2 of cells, but the first synthesis measured
+7,270 um2 (57,039 cells), and the outline was redrawn on that figure:
 
 .. list-table::
    :header-rows: 1
@@ -434,28 +501,38 @@ The outline follows from 48% utilization, counted as cells plus macros over the 
      - area
    * - macros, 16 x 33.25 x 46.8 um
      - 24,898 um2
-   * - cells, 26,000 x 0.13 um2 with scan (estimate)
-     - 3,380 um2
-   * - core at 48%, (24,898 + 3,380) / 0.48
-     - 58,912 um2, so 243 x 243 um
+   * - cells, first synthesis with MULTS = 3 at the slow corner
+     - 7,270 um2
+   * - core at 48%, (24,898 + 7,270) / 0.48
+     - 67,017 um2, a square of 258.9 um
+   * - core rounded up to whole rows, 260.28 x 260.28 um
+     - 67,746 um2
+   * - die, with the core 1.08 um inside it
+     - 262.44 x 262.44 um
 
-Vertically, four rows of 46.8 um and the 40 um band take 227.2 um, which leaves about 16 um for the
-gaps between rows and at the top edge. Horizontally the columns take 4 x 33.25 = 133 um, and A and D
-sit on the outer edges while B and C stand back to back, since their pins face away from each other.
-That leaves two channels of about 55 um.
+Utilization is 47.5% after
+synthesis, 48.1% after the scan swap and 49% after placement.
 
-A channel mouth carries vertical wires on M3 (36 nm pitch) and M5 (48 nm), so 55 um holds 1,527 +
-1,145 = 2,672 tracks. If each channel chose its claim with a 4:1 select at the mouth, the eight
-read buses would cross it (8 x 256), with the write bus (256) and eight macros' address, enable
-and clock (8 x 9), 2,376 wires or 89% of the tracks. With one 2:1 stage a macro row along the
-channel only the two selected buses cross, about 2 x 256 + 256 + 72 plus the select controls,
-about 850 wires or 32%.
+Vertically the macro rows start at y = 62.64 um and repeat every 49.68 um (46.8 um of macro and a
+2.88 um gap), so the top row ends at 258.48 um, under the core edge. Below the first row the band
+takes 61.56 um of the core. Horizontally the columns take 4 x 33.25 = 133 um inside margins of
+2.16 um, and A and D sit on the outer edges while B and C stand back to back, 4.32 um apart, since
+their pins face away from each other. That leaves two channels (AB and CD) of 59.32 um each. The
+columns start at x = 3.24 um (A, MY), 95.796 um (B, R0), 133.38 um (C, MY) and 225.936 um (D, R0).
 
-Every partition pin lies on the spine edge, on M5, which crosses that edge at right angles. The
-572 signal pins take about 55 um of the 243 um edge at two tracks apart and are centred on it,
-opposite the band's interface registers, with the clock pin in the middle. The partition routes
-on M1 to M6. Its supply straps are M5 and M6, denser over the band, and the M6 straps are its
-supply pins.
+A channel mouth carries vertical wires on M3 (36 nm pitch) and M5 (48 nm), so 59.32 um holds
+1,647 + 1,235 = 2,882 tracks. If each channel chose its claim with a 4:1 select at the mouth, the
+eight read buses would cross it (8 x 256), with the write bus (256) and eight macros' address,
+enable and clock (8 x 9), 2,376 wires or 82% of the tracks. With one 2:1 stage a macro row along
+the channel only the two selected buses cross, about 2 x 256 + 256 + 72 plus the select controls,
+about 850 wires or 30%.
+
+All 572 signal pins and the clock pin lie on the spine edge, on M5, which is the vertical layer
+that crosses that edge at right angles (M4 and M6 run horizontally in ASAP7). The clock pin is in
+the middle, with the commands, challenge and round sums around it, the write words spread towards
+both ends and BIST and scan at the east end, which faces the block's middle channel. The
+partition routes on M1 to M6. Its supply straps are M5 and M6, denser over the band, and the M6
+straps are its supply pins.
 
 Block
 ~~~~~
@@ -463,7 +540,8 @@ Block
 The four partitions stand 2 x 2, at R0 (north-west, ``u_part0``), MY (north-east, ``u_part1``), MX
 (south-west, ``u_part2``) and R180 (south-east, ``u_part3``), so that every spine edge faces the
 spine. A horizontal spine of 40 um runs the full width between the rows, and a 12 um channel
-separates the columns. The block is 2 x 243 + 12 = 498 um wide and 2 x 243 + 40 = 526 um tall.
+separates the columns. The block is therefore about 537 um wide (2 x 262.44 + 12) and about
+565 um tall (2 x 262.44 + 40), with the exact figures set by the track and row grids.
 
 The top routes on M1 to M7. The spine's 40 um carries 833 M4 tracks and 625 M6 tracks, 1,458
 horizontal tracks with M2 left to the cells. The busiest cut, between the west partitions' pins
@@ -484,8 +562,8 @@ The descriptor and gathered-table macros, the combiner, the tail unit, the seque
 ``chal_if`` sit near the spine centre. ``ld_if`` and ``res_if`` sit at the west end, and the AHB
 slave and BIST controller near the top of the south channel.
 
-The outlines are fixed at RTL freeze. The cell count behind them is the estimate above, and each
-synthesis run records the measured count.
+The outlines are fixed at RTL freeze. The partition's rests on the measured cell area above, and
+each synthesis run records the measured count.
 
 
 Port budgets
@@ -536,8 +614,17 @@ Top ports
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output, clocks included, carries
 5 fF. In shift mode the functional ports keep the same picosecond values against the 10 ns
-clocks. The constraints used by the flow leave ``scan_en``, ``test_mode`` and ``mbist_en`` free,
-with a 500 ps input delay on the core clock, so that shift paths get hold repair.
+clocks.
+
+The constraints used by the flow, for implementation and not for sign-off, leave ``scan_en``,
+``test_mode`` and ``mbist_en`` free with 500 ps of input delay on the core clock, so that shift
+paths get hold repair. Their paths get a setup multicycle of 10 cycles, with hold kept on the
+launch edge. This is safe for the following reason. In ``func`` and ``bist`` the three pins are
+static, and the sign-off constraints hold them by case analysis. They change only in ``shift``,
+whose clocks have a 10 ns period, and ten cycles of the flow's 1 ns clock is exactly one shift
+period. Without the multicycle the ``scan_en`` net, with about 5,600 loads, failed setup by
+2.4 ns in placement. At the partition ``mbist_en`` is a registered input from the top with the
+ordinary port budget, so there the multicycle covers ``scan_en`` and ``test_mode`` only.
 
 Partition ports
 ~~~~~~~~~~~~~~~
