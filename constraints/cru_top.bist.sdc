@@ -92,8 +92,8 @@ set_input_delay {*}$fabric_outside -max 1100 $ahb_inputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
 
-# Scan ports, idle in this mode. The tester uses them only while shifting, so here they are held
-# within one cycle of their chain's clock. Chains 0 to 18 are on the core clock, chain 19 on the
+# Scan ports, idle in this mode. The tester uses them only while shifting, so here they get the
+# partitions' 600 ps budget on their chain's clock. Chains 0 to 18 are on the core clock, chain 19 on the
 # fabric clock.
 set core_scan_inputs {}
 set core_scan_outputs {}
@@ -101,7 +101,11 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside 0 $core_scan_inputs
-set_output_delay {*}$core_outside 0 $core_scan_outputs
-set_input_delay {*}$fabric_outside 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$fabric_outside 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -max 600 $core_scan_inputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_output_delay {*}$core_outside -max 600 $core_scan_outputs
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric_outside -max 600 [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric_outside -max 600 [get_ports {scan_out[19]}]

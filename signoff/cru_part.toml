@@ -51,3 +51,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# Memory BIST must report a stuck bit in one table SRAM
+[[fault]]
+patch = "tests/faults/stuck_sram_bit.patch"
+fails = "bench:run/test=mbist"

@@ -45,12 +45,12 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# Scan ports carry nothing in func and bist
+# Scan ports carry nothing in func and bist, and get the partitions' budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["mbist_done", "mbist_fail"]
@@ -75,3 +75,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# Memory BIST must report a stuck bit in one table SRAM
+[[fault]]
+patch = "tests/faults/stuck_sram_bit.patch"
+fails = "bench:run/test=mbist"
