@@ -1,0 +1,92 @@
+# Didcot-CRU
+
+Didcot-CRU is the multi-point evaluation-claim reducer of a SNARK prover. It takes up to eight
+opening claims of multilinear polynomials over a 512-entry hypercube and reduces them, by nine
+rounds of sumcheck in the degree-4 extension of the Mersenne-31 field, to evaluations at one common
+point. It is built in ASAP7 for 1.0 GHz at the slow corner as four copies of one hardened partition
+(`cru_part`, sixteen 64x256 SRAMs each) around a spine of top logic (`cru_top`, four 128x64 SRAMs).
+
+The design is **not signed off**. The RTL, the bench and both levels' placement are done; the clock
+trees, routing, GDS and the whole sign-off run are the next work (see Open items).
+
+![Placed partition: sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
+
+## Targets and measured results
+
+Figures are from commit 45a2598 (the function checks, and part-place-3 at 706497d with the same
+flow) unless the run says otherwise. The run names are those of
+runs/runs.csv.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| job cycles, eight claims | 17,000 | 16,019 | bench `+test=workload`, signoff bench at both levels | met |
+| partition placed at 1.0 GHz, SS | WNS >= -50 ps | +49.4 ps, TNS 0 | part-place-3 | met |
+| top placed at 1.0 GHz, SS | WNS >= -50 ps | -308.7 ps, TNS -329 ns | top-place-1 | open: the round-sum outputs cross a partition on M7 without repeaters, and the tail unit's accumulate path is too deep (runs/top_placement.rst) |
+| setup and hold in every mode, routed | no negative slack | not routed yet | | open |
+| SLVT share | at most 28% of instances | 0% in the placed partition | part-place-3 | to be measured on the final databases |
+| clock skew across instances | 100 ps | no clock tree yet | | open |
+| static IR, rail / clock-tree cell | 3% / 2% at 1.25 x virus power | not run | | open |
+| idle standard-cell power | 15% of full load | not run | | open |
+| memory BIST on every macro | passes in final-netlist simulation | passes on RTL (`+test=mbist`) | signoff bench | final netlist open |
+| partition cells | estimate 26,000, ceiling 52,000 | 57,039 at MULTS = 3 | ORFS synthesis | over the estimate |
+| top cells (own) | estimate 15,000, ceiling 30,000 | 53,774 at MULTS = 3 | ORFS synthesis | over, listed in signoff/pending |
+| coverage, lines and branches | 90% | pass at both levels | signoff coverage | met |
+| mutants | 26 of 30, 14 of 20 | pass at both levels | signoff mutants | met, survivors listed below |
+
+Both levels are off their cell estimates at MULTS = 3. The shared extension multiplier (three 31 x 31
+multipliers with their operand, pre-adder and recombination registers) is about 25,000 cells on its
+own, and the top has one too, in its tail unit. MULTS = 3 is the smallest value that meets the cycle
+limit, so nothing was cut, and nothing was added to reach a size.
+
+## Using it
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the ext_mul unit test,
+the partition's flow through placement with its placement and floorplan checks, and
+`signoff run --early` on the placed partition and the synthesized top. It takes about 30 minutes on
+15 cores.
+
+Other targets: `make place-part`, `make place-top`, `make picture-part`, `make picture-top`,
+`make check-placed-part`, `make check-floorplan-part`. Build results go to `build/`, which is meant to
+be a link to a cache folder. Stages rerun when the content of their inputs changes.
+
+Tools that must be installed: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts),
+OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator 5, KLayout's
+Python module and Python 3. The reference model uses the standard library alone.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module a file |
+| tb/ | the self-checking bench `cru_tb` and behavioural models of both SRAM macros |
+| model/ | the Python reference model and the generator of tests/cases/ |
+| tests/ | generated cases and the ext_mul unit test |
+| constraints/ | SDC by level and mode, and the flows' own SDCs |
+| flow/ | ORFS synthesis settings and the own Tcl stages of both levels |
+| signoff/ | sign-off configurations, the locked limits and the pending list |
+| scripts/ | the landing script and the placement and floorplan checks |
+| doc/ | specification, interface, integration notes, design review |
+| runs/ | run table, run records and layout pictures |
+
+## Open items
+
+Everything that a whole sign-off run would fail now is listed in signoff/pending with its reason:
+there is no clock tree, routed database, GDS or extraction yet, and the project's own scripts for
+skew, SLVT share, idle power, IR at clock-tree cells, scan shift, four-state simulation and flat
+timing are not written yet. The top's synthesized size is over its check (50,128 logic cells
+against 45,000).
+
+Known weaknesses of the bench. The mutation runs pass their bars but leave survivors that no
+test catches yet: at the top, the combiner's wait for all four s(2) beats (the partitions run in
+lockstep, so it is not reachable from the ports), a bit of the product queue's destination compare,
+one carry-propagate term of a base multiplier's final adder, three reset terms of clock-gate enables,
+and partition 0's BIST strobe stuck at 0 (only a faulty memory shows it, and the bench cannot make
+one); in the partition, a pad bit of the SRAM word, two read enables and a hazard stall (they cost
+power or cycles but change no value), and two step constants of part_ctrl. The bench does not check
+scan_out, and the challenge latency to the multiplier operands is held by RTL assertions only.
+
+Issues of the design review and their tests are in doc/design_review.rst.
