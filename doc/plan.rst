@@ -747,7 +747,10 @@ The reference model, ``model/cru_model.py``, computes a job from its load stream
 challenges: the round sums, the running claim, the check, the status beat and the result beats.
 ``model/make_cases.py`` writes the vectors that the testbench uses to ``tests/cases/``. The
 testbench (``tb/cru_tb.sv``) drives the block as the NoC and the reduction tree would and checks
-every beat against the vectors. Its eleven runs also run on the synthesized and final netlists,
+every beat against the vectors. The model also predicts each job's cycle count and the latency
+of each round (from the job start or the previous challenge to the first round-sum beat, and from
+r_9 to the status beat), and every run checks them within 2 cycles. One lost multiplier slot costs
+3 cycles, so any lost slot fails a run. Its eleven runs also run on the synthesized and final netlists,
 from random start states, which is where the resets are tested from an arbitrary state.
 
 .. list-table::

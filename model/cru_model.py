@@ -244,26 +244,141 @@ def round_sum_beats(sums, tag):
     return tagged
 
 
-# Cycle budget of one loaded job at M base multipliers a partition
+# Job timing at MULTS = 3
+#
+# The partition passes are timed product by product, in the order the partitions issue them. A
+# product issues one SLOT after the one before, no earlier than WRITE_HAZARD cycles after the issue
+# of the product that writes a word it reads, and an expansion product no earlier than its
+# descriptor elements are held in the partition. The top reads one element a cycle while the
+# partition holds at most DESC_ROOM elements after its update, and an element is usable DESC_DELAY
+# cycles after its read. The remaining constants are the fixed latencies of each phase in the RTL,
+# in core cycles. A change to any of them shows in the bench as a job or round off the model.
 
-def cycle_estimate(count, mults=3):
-    interval = -(-9 // mults)
-    pairs = TABLE_SIZE // 4 - 1
-    expand = count * (2 + pairs) * interval
-    evaluate_passes = count * 2 * pairs * interval
-    fold_passes = 2 * count * pairs * interval
-    tail = 12 * count * interval
-    fill_drain = ROUNDS * 32
-    overhead = 150
-    return {
-        "expand": expand,
-        "evaluate": evaluate_passes,
-        "fold": fold_passes,
-        "tail": tail,
-        "fill and drain": fill_drain,
-        "gather, descriptors, results": overhead,
-        "total": expand + evaluate_passes + fold_passes + tail + fill_drain + overhead,
-    }
+SLOT = 3
+ISSUE_STAGES = 3
+WRITE_HAZARD = 13
+DESC_DELAY = 4
+DESC_ROOM = 2
+LAG = 2
+
+ROUND1_LATENCY = 39          # expansion start, evaluation drain, sums to the port
+FOLD_EVAL_LATENCY = 23       # challenge to the operands, drain, sums to the port
+GATHER_BEAT = 1              # one gathered entry a cycle, one partition after another
+ROUND8_LATENCY = 59          # fold with r_7, gather turn-arounds, tail round 8
+ROUND9_LATENCY = 27          # tail fold with r_8 and round 9
+CHECK_LATENCY = 29           # tail fold with r_9, claim update, check, status beat
+ROUND_TURN = 6               # s_k(0) to r_k offered at once, rounds 1 to 7 (s_k(2) takes the adder)
+TAIL_TURN = 3                # the same in rounds 8 and 9, whose s_k(2) comes from the tail unit
+RESULT_BEAT = 4              # each result beat after the status beat, two reads of the gathered memory
+UPDATE_PRODUCTS = 2          # claim update after r_8 and after r_9, each taking a tail slot
+
+
+def issue_span(products, elements=0):
+    """Cycle of the last issue, counted from the start of the pass (the top's first descriptor read
+    in an expansion). Each product is (reads, writes, elements needed, elements used); the elements
+    are used ISSUE_STAGES cycles after the issue, when the multiplier takes the product."""
+    written = {}
+    arrivals = {}
+    uses = {}
+    held = 0
+    sent = 0
+    room = True
+    issued = None
+    time = 0
+    index = 0
+    while index < len(products):
+        if room and sent < elements:
+            arrivals[time + DESC_DELAY] = arrivals.get(time + DESC_DELAY, 0) + 1
+            sent += 1
+        held += arrivals.pop(time, 0)
+
+        reads, writes, need, used = products[index]
+        in_flight = issued is not None and time - issued <= ISSUE_STAGES
+        pending = products[index - 1][3] if in_flight else 0
+        go = issued is None or time >= issued + SLOT
+        go = go and all(time >= written[word] + WRITE_HAZARD for word in reads if word in written)
+        go = go and held >= pending + need
+        if go:
+            for word in writes:
+                written[word] = time
+            uses[time + ISSUE_STAGES] = uses.get(time + ISSUE_STAGES, 0) + used
+            issued = time
+            index += 1
+
+        held -= uses.pop(time, 0)
+        room = held + arrivals.get(time + 1, 0) <= DESC_ROOM
+        time += 1
+    return issued
+
+
+def expand_products(count):
+    """w_i f(z_i7), then e f(z_i8), then each level from x6 with entries from the highest down."""
+    products = []
+    for i in range(count):
+        products.append(((), (("E", i, 0),), 2, 2))
+    for i in range(count):
+        products.append(((("E", i, 0),), (("E", i, 0),), 1, 1))
+    for level in range(7):
+        for i in range(count):
+            for entry in range((1 << level) - 1, -1, -1):
+                reads = (("E", i, entry >> 1),) if (entry & 1 or level == 0) else ()
+                products.append((reads, (("E", i, entry),), 1, 1 if entry == 0 else 0))
+    return products
+
+
+def fold_eval_products(count, k):
+    """Fold groups (word b, claim i) of four products. Once the folds lead by more than LAG groups,
+    each fold group is followed by the two evaluation products of the oldest group not yet
+    evaluated, and the last fold group by all the rest."""
+    words = 32 >> (k - 2)
+    groups = [(b, i) for b in range(words) for i in range(count)]
+    products = []
+    lead = 0
+    folds = 0
+    evals = 0
+    in_eval = False
+    folds_done = False
+    while evals < len(groups):
+        if in_eval:
+            b, i = groups[evals]
+            products.append(((("E", i, b), ("P", i, b)), (), 0, 0))
+            products.append(((), (), 0, 0))
+            evals += 1
+            lead -= 1
+            in_eval = folds_done
+        else:
+            b, i = groups[folds]
+            for table in ("E", "P"):
+                for half in range(2):
+                    products.append((((table, i, 2 * b + half),), ((table, i, b),), 0, 0))
+            folds_done = folds == len(groups) - 1
+            in_eval = lead >= LAG or folds_done
+            lead += 1
+            folds += 1
+    return products
+
+
+def job_timing(count):
+    """Round latencies and job cycles of a legal job, as the interface specification counts them.
+
+    Latency k (1 to 9) runs from the job start or the acceptance of r_{k-1} to the first cycle of
+    s_k(0) on the port, latency 10 from the acceptance of r_9 to the first cycle of the status beat.
+    Job cycles assume that every challenge is offered at once and every output beat taken at once.
+    """
+    latency = []
+    expand = issue_span(expand_products(count), elements=10 * count)
+    latency.append(expand + SLOT * (128 * count - 1) + ROUND1_LATENCY)
+    for k in range(2, 8):
+        latency.append(issue_span(fold_eval_products(count, k)) + FOLD_EVAL_LATENCY)
+    gather = 4 * 2 * count * GATHER_BEAT
+    latency.append(SLOT * 2 * count + gather + SLOT * 4 * count + ROUND8_LATENCY)
+    latency.append(SLOT * 6 * count + SLOT * UPDATE_PRODUCTS + ROUND9_LATENCY)
+    # At one claim the second update product comes while the fold with r_9 drains, not in a slot
+    collisions = 1 if count == 1 else UPDATE_PRODUCTS
+    latency.append(SLOT * 3 * count + SLOT * collisions + CHECK_LATENCY)
+    result_beats = (count + 1) // 2
+    cycles = sum(latency) + 7 * ROUND_TURN + 2 * TAIL_TURN + RESULT_BEAT * result_beats
+    return cycles, latency
 
 
 # Self-check
@@ -325,11 +440,10 @@ def self_check(seed=1):
 def main():
     self_check()
     print("model self-check passed")
-    print("claims  estimated job cycles (M = 3)")
+    print("claims  job cycles  round latencies")
     for count in range(1, MAX_CLAIMS + 1):
-        print(f"{count:6d}  {cycle_estimate(count)['total']:6d}")
-    for name, cycles in cycle_estimate(MAX_CLAIMS).items():
-        print(f"  {name}: {cycles}")
+        cycles, latency = job_timing(count)
+        print(f"{count:6d}  {cycles:10d}  {' '.join(str(d) for d in latency)}")
     return 0
 
 

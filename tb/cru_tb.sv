@@ -5,6 +5,8 @@ module cru_tb;
 
   localparam int ROUNDS = 9;
   localparam int JOB_CYCLE_LIMIT = 17000;
+  // The model times every pass to the cycle. A lost multiplier slot costs three, so we allow two either way.
+  localparam int CYCLE_TOLERANCE = 2;
   localparam int CORE_RESET_MIN = 16;
   localparam int FAB_RESET_MIN = 4;
   localparam real FAB_PERIOD = 2.5;
@@ -156,6 +158,8 @@ module cru_tb;
     logic [255:0] status;
     int results;
     logic [255:0] result[];
+    int cycles;
+    int latency[];
     int error_beat;
   endclass
 
@@ -176,6 +180,7 @@ module cru_tb;
     int n;
     int flag_first;
     int flag_last;
+    int count;
     bit ok;
     int expected_last;
 
@@ -224,6 +229,17 @@ module cru_tb;
     for (int i = 0; i < kase.results; i++) begin
       ok &= expect_key(fd, "D");
       n = $fscanf(fd, "%h", kase.result[i]);
+      ok &= n == 1;
+    end
+    ok &= expect_key(fd, "cycles");
+    n = $fscanf(fd, "%d", kase.cycles);
+    ok &= n == 1;
+    ok &= expect_key(fd, "latency");
+    n = $fscanf(fd, "%d", count);
+    ok &= n == 1 && count == (kase.rounds > 0 ? kase.rounds + 1 : 0);
+    kase.latency = new[count];
+    for (int i = 0; i < count; i++) begin
+      n = $fscanf(fd, "%d", kase.latency[i]);
       ok &= n == 1;
     end
     ok &= expect_key(fd, "end");
@@ -291,6 +307,9 @@ module cru_tb;
     int start_cycle;
     int end_cycle;
     int wait_cycles;
+    int dropped_offers;
+    int round_mark;
+    int timed_rounds;
     int chal_min;
     int chal_max;
     int hold_round;
@@ -381,7 +400,36 @@ module cru_tb;
   function automatic void start_job(Job job);
     job.state = RUNNING;
     job.tag = tag_model;
+    job.round_mark = cycle;
     progress_cycle = cycle;
+  endfunction
+
+  // Latency of round k (1 to 9) up to the first cycle of s_k(0), and of the status beat after r_9
+  function automatic void check_latency(Job job);
+    int k;
+    int measured;
+    k = job.timed_rounds;
+    job.timed_rounds++;
+    measured = cycle - job.round_mark;
+    if (k == 0 && !job.timed) begin
+      return;
+    end
+    if (measured > job.kase.latency[k] + CYCLE_TOLERANCE
+        || measured < job.kase.latency[k] - CYCLE_TOLERANCE) begin
+      fail($sformatf("job %0d (%s) %s after %0d cycles, model %0d", job.id, job.kase.name,
+                     (k < ROUNDS) ? $sformatf("s_%0d(0)", k + 1) : "status beat", measured, job.kase.latency[k]));
+    end
+  endfunction
+
+  // Job cycles against the model. A challenge offered and dropped while r_k is awaited adds a cycle to the figure.
+  function automatic void check_cycles(Job job);
+    int figure;
+    int expected;
+    figure = job.end_cycle - job.start_cycle - job.wait_cycles;
+    expected = job.kase.cycles + job.dropped_offers;
+    if (figure > expected + CYCLE_TOLERANCE || figure < expected - CYCLE_TOLERANCE) begin
+      fail($sformatf("job %0d (%s) takes %0d cycles, model %0d", job.id, job.kase.name, figure, expected));
+    end
   endfunction
 
   function automatic void abort_jobs();
@@ -536,6 +584,10 @@ module cru_tb;
     end
 
     // Round sums
+    if (!in_reset && rs_valid && run != null && run.state == RUNNING && run.awaiting == 0 && run.rs_index % 2 == 0
+        && run.timed_rounds == run.rs_index / 2 && run.rs_index < 2 * ROUNDS) begin
+      check_latency(run);
+    end
     if (!in_reset && rs_valid) begin
       if (run == null || run.state != RUNNING) fail("rs_valid with no running job");
       else if (run.awaiting != 0) fail($sformatf("rs_valid while r_%0d is awaited", run.awaiting));
@@ -574,6 +626,7 @@ module cru_tb;
           fail("bench: a challenge other than the job's own would be used");
         end
         run.awaiting = 0;
+        run.round_mark = cycle;
         run.rounds_done++;
         progress_cycle = cycle;
         if (run.rounds_done == ROUNDS) begin
@@ -584,6 +637,9 @@ module cru_tb;
         foreach (live[i]) begin
           jobs[live[i]].stale = 1;
         end
+        if (run != null && run.state == RUNNING && run.awaiting != 0) begin
+          run.dropped_offers++;
+        end
       end
     end
 
@@ -592,6 +648,14 @@ module cru_tb;
     expecting = head != null && (head.state == RESULTS || head.state == FAILED);
     if (!in_reset && res_valid && !expecting) begin
       fail("res_valid with no ended job");
+    end
+    if (!in_reset && res_valid && expecting && head.state == RESULTS && head.res_index == 0
+        && head.timed_rounds == ROUNDS) begin
+      check_latency(head);
+    end
+    if (!in_reset && expecting && head.state == FAILED && head.res_index == 0 && cycle > head.error_cycle
+        && ld_ready !== 1'b0) begin
+      fail($sformatf("ld_ready high while the status beat of job %0d (%s) is pending", head.id, head.kase.name));
     end
     if (!in_reset && expecting && head.state == FAILED && head.res_index == 0 && !res_valid
         && cycle - head.error_cycle == 32) begin
@@ -634,6 +698,9 @@ module cru_tb;
         end
         head.state = DONE;
         head.end_cycle = cycle;
+        if (head.timed && head.kase.rounds > 0) begin
+          check_cycles(head);
+        end
         void'(live.pop_front());
         idle_since = cycle;
       end
@@ -1736,6 +1803,7 @@ module cru_tb;
     Job job;
     Job blocked;
     logic [31:0] rdata;
+    string held_errors[$] = '{"count_9", "length_early_last", "length_inner_first"};
     chal_min_default = 0;
     chal_max_default = 5;
     noise = 1;
@@ -1768,6 +1836,18 @@ module cru_tb;
     job = submit("count_15");
     wait_job(job, 3000);
     check_status("count 15");
+
+    // An error job's status beat under back-pressure holds off the beats it will discard
+    foreach (held_errors[i]) begin
+      res_park = 1;
+      job = submit(held_errors[i]);
+      wait_until_state(job, FAILED, 3000);
+      core_wait(40);
+      if (ld_queue.size() == 0) fail("bench: no beats wait behind the held status beat");
+      res_park = 0;
+      wait_job(job, 200);
+      check_status($sformatf("%s held", held_errors[i]));
+    end
 
     // Claim check fails on a wrong value
     job = submit("check_fail");

@@ -80,13 +80,17 @@ skew, SLVT share, idle power, IR at clock-tree cells, scan shift, four-state sim
 timing are not written yet. The top's synthesized size is over its check (50,128 logic cells
 against 45,000).
 
-Known weaknesses of the bench. The mutation runs pass their bars but leave survivors that no
-test catches yet: at the top, the combiner's wait for all four s(2) beats (the partitions run in
-lockstep, so it is not reachable from the ports), a bit of the product queue's destination compare,
-one carry-propagate term of a base multiplier's final adder, three reset terms of clock-gate enables,
-and partition 0's BIST strobe stuck at 0 (only a faulty memory shows it, and the bench cannot make
-one); in the partition, a pad bit of the SRAM word, two read enables and a hazard stall (they cost
-power or cycles but change no value), and two step constants of part_ctrl. The bench does not check
-scan_out, and the challenge latency to the multiplier operands is held by RTL assertions only.
+Known weaknesses of the bench. The bench now checks every job's cycle count and each round's
+latency against the model within 2 cycles, which catches mutants that only cost cycles, and
+workload_1 plants operands that drive long carry chains through the multipliers' final adders.
+The mutation runs pass their bars, and these survivors remain with no test at the ports: at the
+top, the combiner's wait for all four s(2) beats (the partitions always deliver them before the
+s(0) total has gone out), one bit of the product queue's destination compare (its false matches
+fall only in cycles where no issue is decided), three reset terms of clock-gate enables (the
+registers behind them are reloaded before use), and partition 0's BIST strobe stuck at 0 (only a
+faulty memory shows it); in the partition, a pad bit of the SRAM word, two read enables, a step
+constant and the fold and evaluate interleave of part_ctrl, and the reset value of mbist_en_q.
+The bench does not check scan_out, and the challenge latency to the multiplier operands is held
+by RTL assertions only.
 
 Issues of the design review and their tests are in doc/design_review.rst.
