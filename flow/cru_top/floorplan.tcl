@@ -17,16 +17,16 @@ link_design cru_top
 read_sdc $::env(TOP_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Die: two partitions a row with a channel of at most 12 um between the columns, two rows
-# with a spine of about 40 um between them. The partitions' pins sit on M5 tracks (offset
-# 0.012 um, pitch 0.048 um), so the east column starts where its mirrored pins land on the
-# top's tracks too, and the north row starts on a row boundary.
+# Die: two partitions a row with a channel of at most 12 um between the columns, and two rows
+# with the spine between them. The partitions' pins sit on M5 tracks (offset 0.012 um, pitch
+# 0.048 um), so the east column starts where its mirrored pins land on the top's tracks too,
+# and the north row starts on a row boundary.
 set block [ord::get_db_block]
 set part_master [[ord::get_db] findMaster cru_part]
 set part_width [ord::dbu_to_microns [$part_master getWidth]]
 set part_height [ord::dbu_to_microns [$part_master getHeight]]
 set channel 12.0
-set spine 40.0
+set spine $::env(TOP_SPINE)
 set east_x [expr {floor((2 * $part_width + $channel - 0.024) / 0.048) * 0.048 + 0.024 - $part_width}]
 set north_y [expr {floor(($part_height + $spine) / 0.27) * 0.27}]
 set die_width [expr {$east_x + $part_width}]

@@ -43,7 +43,7 @@ read_sdc $sdc_copy
 # Parasitics and clocks
 source $platform/setRC.tcl
 set stage [string index [file tail $::env(PART_DB)] 0]
-if {[info exists ::env(PART_SPEF)] && [file exists $::env(PART_SPEF)]} {
+if {$::env(PART_SPEF) ne ""} {
   read_spef $::env(PART_SPEF)
 } else {
   estimate_parasitics -placement

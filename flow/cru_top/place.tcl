@@ -6,6 +6,9 @@ source [file dirname [info script]]/libraries.tcl
 read_sdc $::env(TOP_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the grid's drop analysis (PSM-0021)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -14,7 +17,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Pins. Each group is spread evenly over the tracks of its window that no supply strap takes,
-# on one layer or two. They are placed after the grid for that reason, as the stock flow does.
+# on one layer or two. The pins are placed after the grid for that reason, as the stock flow
+# does. North and south pins keep 1.2 um clear of the M7 straps, because the global router
+# counts a routing cell that a strap crosses as full, and over a partition the net has no
+# other way to go.
 proc spread_pins {patterns edge layer_names low high} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -27,7 +33,8 @@ proc spread_pins {patterns edge layer_names low high} {
   set slots {}
   foreach layer_name $layer_names {
     set layer [$tech findLayer $layer_name]
-    set clearance [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+    set clearance [expr {$vertical ? [ord::microns_to_dbu 1.2] \
+      : [$layer getSpacing] + [$layer getWidth] / 2}]
     set straps {}
     foreach net_name {VDD VSS} {
       foreach swire [[$block findNet $net_name] getSWires] {
@@ -122,15 +129,17 @@ spread_pins {core_clk fab_clk core_rst_n fab_rst_n test_mode scan_en mbist_en} b
   [expr {$die_middle - 5}] [expr {$die_middle + 5}]
 
 # Global placement, without synthesis' buffers. The port buffers are placed with the rest,
-# because the north and south pins lie over the partitions, where no row is.
+# because the north and south pins lie over the partitions, where no row is. The spine's
+# routing, not its area, is what runs short, so placement is routability-driven and spread to
+# a density of 0.5.
 remove_buffers
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.50
 
 # Scan chains: three on the core clock (scan_in[16] to [18]) and one on the fabric clock
 # (scan_in[19]). The core flops are split by x into three stripes of equal count. A chain
-# runs out along the south half of its stripe and back along the north half, in columns
-# 5.4 um wide, so that it starts and ends near the scan pins at the south middle.
+# runs east along the south half of its stripe and back west along the north half, in
+# columns 5.4 um wide, so that both its ends lie at the west end of its stripe.
 set domains [dict create core_clk {} fab_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -180,11 +189,13 @@ foreach {chain flops} $stripes {
     }
   }
 
-  # A synchronizer's first stage (the meta register of cdc_sync) must not end a chain.
-  set last [lindex $order end]
-  if {[regexp {(^|[./])meta(\[|_|$)} [$last getName]]} {
-    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  # A synchronizer's first stage (the meta register of cdc_sync) must not end a chain, so the
+  # last flop that is none is moved to the end.
+  set index [expr {[llength $order] - 1}]
+  while {$index > 0 && [regexp {(^|/)meta([^A-Za-z0-9]|$)} [[lindex $order $index] getName]]} {
+    incr index -1
   }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
   # scan_in -> SI, QN -> next SI, last QN -> scan_out. The RTL ties scan_out low, so its tie
   # cell goes once it drives nothing else.
@@ -216,24 +227,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
-# Detailed placement
-detailed_placement
+# Detailed placement. The spine is full enough that legalization can need more than the
+# default search window of 500 sites and 100 rows.
+detailed_placement -max_displacement {150 40}
 optimize_mirroring
 check_placement -verbose
+estimate_parasitics -placement
 
-# Global route, for the congestion map and for wire parasitics. Only M7 crosses the
-# partitions, at about a third of the average wire resistance that the placement estimate
-# takes, so the paths to the north and south pins and across the spine are repaired again on
-# the routed estimate.
-global_route -allow_congestion -congestion_report_file $top_dir/3_place_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $top_dir/3_place_congestion.rpt
-estimate_parasitics -global_routing
-
-# Reports
+# Reports at the placement estimate
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -259,3 +260,15 @@ dict for {vt count} $flavours {
 
 write_db $top_dir/3_place.odb
 write_def $top_dir/3_place.def
+
+# Global route, for the congestion map and the routed estimate. Only M7 crosses the
+# partitions, at about a third of the average wire resistance that the placement estimate
+# takes, so the paths to the north and south pins read pessimistic above.
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file $top_dir/3_place_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 30 -format end -digits 1

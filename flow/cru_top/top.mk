@@ -9,12 +9,15 @@ TOP_SDC := constraints/cru_top.flow.sdc
 TOP_RTL := $(filter-out rtl/cru_part.sv,$(sort $(wildcard rtl/*.sv))) tb/fakeram7_64x256.sv
 TOP_ORFS := $(abspath $(TOP))/orfs
 TOP_THREADS := 4
+# Height of the spine between the partition rows (um)
+TOP_SPINE ?= 40
 PART_VIEWS := $(PART)/views
-TOP_RUN = TOP_DIR=$(TOP) TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) \
+TOP_RUN = TOP_DIR=$(TOP) TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) TOP_SPINE=$(TOP_SPINE) \
   $(call TIME,$(TOP)/logs/$(1).time) \
   $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP)/logs/$(1).log $(TOP_FLOW)/$(1).tcl
 TOP_SYNTH_SETTINGS := $(ASAP7_USE_VT) $(DONT_USE_CELLS) $(shell $(YOSYS) -V 2>/dev/null)
-TOP_SETTINGS := $(TOP_THREADS) $(FLOW_VT) $(DONT_USE_CELLS) $(shell $(OPENROAD) -version 2>/dev/null)
+TOP_SETTINGS := $(TOP_THREADS) $(TOP_SPINE) $(FLOW_VT) $(DONT_USE_CELLS) \
+  $(shell $(OPENROAD) -version 2>/dev/null)
 TOP_VIEWS := $(PART_VIEWS)/cru_part.lef $(PART_VIEWS)/cru_part_slow.lib $(PART_VIEWS)/cru_part_fast.lib
 
 .PHONY: part-views synth-top floorplan-top place-top picture-top
@@ -25,10 +28,14 @@ floorplan-top: $(TOP)/2_3_scan.odb
 place-top: $(TOP)/3_place.odb
 picture-top: $(TOP)/3_place.png
 
-# Partition views from its placed database, one corner a session
-$(PART_VIEWS)/cru_part_%.lib: $(PART)/3_place.odb $(PART_SDC) $(TOP_FLOW)/part_views.tcl
+# Partition views, one corner a session, from its placed database until a later one (with its
+# SPEF once routed) is named here
+PART_VIEW_DB ?= $(PART)/3_place.odb
+PART_VIEW_SPEF ?=
+$(PART_VIEWS)/cru_part_%.lib: $(PART_VIEW_DB) $(PART_SDC) $(TOP_FLOW)/part_views.tcl
 	@mkdir -p $(PART_VIEWS)
-	VIEW_CORNER=$* PART_DB=$(PART)/3_place.odb PART_SDC=$(PART_SDC) PART_VIEWS=$(PART_VIEWS) \
+	VIEW_CORNER=$* PART_DB=$(PART_VIEW_DB) PART_SPEF=$(PART_VIEW_SPEF) PART_SDC=$(PART_SDC) \
+	  PART_VIEWS=$(PART_VIEWS) \
 	  $(call TIME,$(PART_VIEWS)/$*.time) $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) \
 	  -log $(PART_VIEWS)/$*.log $(TOP_FLOW)/part_views.tcl
 
