@@ -5,4 +5,4 @@ part-place-1,a70aac1,cru_part,global and detailed placement,-83,,,not routed,,,q
 part-place-2,fd279f3,cru_part,global and detailed placement,+16.2,0,+15.2,not routed,,32813,head_data registered in the RTL
 part-place-3,706497d,cru_part,global and detailed placement,+49.4,0,+15.2,not routed,,32952,0 SLVT of 64245 cells; ideal clocks
 top-place-1,fd279f3,cru_top,global and detailed placement,-308.7,-328996,+3.0,not routed,,,AHB read data and scan_en paths (runs/top_placement.rst)
-top-place-2,45a2598 (flow changes not committed),cru_top,global and detailed placement,-243.8,-146342,+1.0,not routed,,,round-sum outputs and the tail accumulators (runs/top_placement.rst)
+top-place-3,31790a1,cru_top,placement and global route,-157.9,-47800,+0.9,192905,,,40 um spine overflows; adder paths +19 ps with no wire delay (runs/top_placement.rst)

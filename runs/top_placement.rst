@@ -3,7 +3,8 @@ Top placement at 1.0 GHz
 
 The first placement of ``cru_top`` (commit fd279f3, the partitions as abstracts of the placed
 partition) ended at -308.7 ps of setup slack and -329 ns of TNS at the slow corner. A later
-placement with a reworked top floorplan ended at -243.8 ps, TNS -146 ns. Its worst paths::
+placement with an intermediate floorplan (its scripts were superseded by those of top-place-3) ended
+at -243.8 ps, TNS -146 ns. Its worst paths::
 
     u_combiner/u_rs_data/q[2]  -> rs_data[2]            -243.8 ps  (420 ps in one BUFx16f wire)
     u_tail_unit/u_ext_mul/out_tag[0] -> u_tail_unit/u_acc_s0/q[50]   -190.2 ps
@@ -15,8 +16,52 @@ The round-sum port registers sit at the spine centre and the pins on the north e
 gives one 420 ps wire. The tail unit adds the multiplier's output into its accumulators in the
 same cycle as it decodes the output tag, which is too deep for 1 ns.
 
+Third placement (top-place-3)
+-----------------------------
+
+The floorplan was redrawn on the 262.44 um partition: die 536.856 x 564.840 um, column channel
+11.976 um, spine 39.96 um, the east column placed so that the mirrored copies' M5 pins land on
+the top's tracks, the four top SRAMs in two facing pairs at the spine centre, and scan_en,
+test_mode and mbist_en moved into the south channel beside the clocks (from the south edge the
+fabric-side scan enable paths failed by 571 ps). Routability-driven placement at a density of
+0.5 then repair at the slow corner gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - top-place-1
+     - top-place-3
+   * - worst setup slack
+     - -308.7 ps
+     - -157.9 ps
+   * - total negative slack
+     - -329 ns
+     - -47.8 ns
+   * - worst setup slack with wire delay removed
+     - not measured
+     - +19 ps
+   * - global-route overflow
+     - not routed
+     - 192,905 (M2 102,044, M4 48,964, M3 22,910, M6 14,418)
+   * - placed cells, with taps
+     - not recorded
+     - about 69,100 (3.3% SLVT)
+
+The spine overflows horizontally at its middle, and the router pushes nets over the partitions,
+which have no horizontal capacity left for the top. A trial with an 80 um spine, on an earlier
+267.84 um partition, cleared the spine and the channel (worst slack -166 ps, TNS -8.1 ns,
+11.5k of overflow left on the north and south pin nets), which says that a 40 um spine cannot
+hold 53,782 cells of top logic. With wire delay removed the top still has only +19 ps, so the
+combiner's and the tail unit's adder paths must be pipelined whatever the spine.
+
+Noted in the constraints: the flow SDC's core-to-fabric set_max_delay also bounds scan_en,
+test_mode and mbist_en to the fabric flops' scan enables, in place of their ten-cycle
+multicycle. It passes (+44 ps) only because those pins now sit in the south channel.
+
 Planned fixes, not made yet: register the tail's multiplier output before the accumulators, time
 the north and south pin nets with M7's resistance (set_wire_rc for those nets) and leave repeater
 sites in the 12 um channel or move the port registers towards their edge, and register
-``ch_ready`` instead of gating it with the reset stage. Until then the top misses the placement
-target (worst slack at least -50 ps).
+``ch_ready`` instead of gating it with the reset stage. Widen the spine towards 80 um (which grows the block) or cut
+the top's logic, and pipeline the combiner's beat fan-out and the add after the gathered-table
+read. Until then the top misses the placement target (worst slack at least -50 ps).

@@ -21,7 +21,7 @@ runs/runs.csv.
 |---|---|---|---|---|
 | job cycles, eight claims | 17,000 | 16,019 | bench `+test=workload`, signoff bench at both levels | met |
 | partition placed at 1.0 GHz, SS | WNS >= -50 ps | +49.4 ps, TNS 0 | part-place-3 | met |
-| top placed at 1.0 GHz, SS | WNS >= -50 ps | -308.7 ps, TNS -329 ns | top-place-1 | open: the round-sum outputs cross a partition on M7 without repeaters, and the tail unit's accumulate path is too deep (runs/top_placement.rst) |
+| top placed at 1.0 GHz, SS | WNS >= -50 ps | -157.9 ps, TNS -47.8 ns, 192,905 global-route overflow | top-place-3 | open: the 40 um spine cannot hold the top's 53,782 cells, and its adder paths leave +19 ps with no wire delay (runs/top_placement.rst) |
 | setup and hold in every mode, routed | no negative slack | not routed yet | | open |
 | SLVT share | at most 28% of instances | 0% in the placed partition | part-place-3 | to be measured on the final databases |
 | clock skew across instances | 100 ps | no clock tree yet | | open |
