@@ -83,7 +83,12 @@ $(eval $(call stamp,$(PART)/route.stamp,$(PART)/4_cts.odb $(PART_FLOW)/route.tcl
 $(PART)/5_route.odb: $(PART)/route.stamp
 	$(call PART_RUN,route)
 
-# The ECO's detailed route runs in a session of its own, whose memory peak is the route's alone
+# The ECO on extracted parasitics is off unless PART_ECO = 1: its full reroute of the block did not
+# converge in the time that a run has (runs/part_backend.rst, part-eco-1), so the final stage then
+# takes the routed database as it is. The ECO's detailed route runs in a session of its own, whose
+# memory peak is the route's alone.
+PART_ECO ?= 0
+ifeq ($(PART_ECO),1)
 $(eval $(call stamp,$(PART)/eco.stamp,$(PART)/5_route.odb $(PART_FLOW)/eco.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
 $(PART)/5_3_eco_grt.odb: $(PART)/eco.stamp
 	$(call PART_RUN,eco)
@@ -91,6 +96,10 @@ $(PART)/5_3_eco_grt.odb: $(PART)/eco.stamp
 $(eval $(call stamp,$(PART)/eco_route.stamp,$(PART)/5_3_eco_grt.odb $(PART_FLOW)/eco_route.tcl,$(PART_SETTINGS)))
 $(PART)/5_3_eco.odb: $(PART)/eco_route.stamp
 	$(call PART_RUN,eco_route)
+else
+$(PART)/5_3_eco.odb: $(PART)/5_route.odb
+	cp $< $@
+endif
 
 $(eval $(call stamp,$(PART)/final.stamp,$(PART)/5_3_eco.odb $(PART_FLOW)/final.tcl,$(PART_SETTINGS)))
 $(PART)/6_final.odb: $(PART)/final.stamp

@@ -915,3 +915,21 @@ from random start states, which is where the resets are tested from an arbitrary
 Scripts of our own cover what the sign-off command does not: a scan shift simulation through
 every chain, a four-state start-up simulation in which no control output is unknown after reset,
 flat timing across both levels, the idle power ratio and the clock-cell IR sum.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a7ee975, the last change to ``rtl/``. It was declared once the first
+routed runs of both levels had been read: the misses they show (the partition's setup and hold at
+the SRAM read data, the slew of the table-bank nets, the top's challenge inputs) come from the
+clock tree, the repairs and the wires from the north pins, which no RTL change shortens, so none
+of them calls for one. Coverage of lines and branches stays at 90% or more at both levels and is
+checked by CI (``signoff run --only coverage``).
+
+The partition outline is fixed with it: the 262.44 x 262.44 um die of the floorplan above, with its
+sixteen macros in four columns and the spine-edge band. The top's outline follows from it and the
+60 um spine.
+
+After the freeze, an RTL change needs a reason from a report, a review finding or a failing test,
+and its commit message names it.

@@ -239,10 +239,67 @@ of part-route-1:
    * - third
      - 16,474
      - 6,392
-   * - after
-     - still running when this was written
-     - 0
+   * - fourth
+     - 9,276
+     - 262
+   * - fifth
+     - 8,750
+     - 0 after later passes
 
-It converges more slowly than the original, whose guides came from 30 congestion passes. No routed
-result of the ECO exists yet, so the partition's sign-off figures are still those of
-part-route-1b.
+It converged far more slowly than the original, whose guides came from 30 congestion passes: the
+fourth pass, which took the original from 6,392 to 262, left 9,276 here. The run was lost with the
+machine's session after the fifth pass (about two hours in), and no routed result of the ECO
+exists, so the partition's figures are still those of part-route-1b. The flow therefore runs the
+ECO only when asked (``make PART_ECO=1``); by default the final stage takes the routed database as
+it is, which is how part-route-1b's final database was made.
+
+Clock groups once routed (part-skew-probe)
+------------------------------------------
+
+The misses that the ECO was to repair come mostly from the tree. cts.tcl balances each clock
+gate's group against the latest one on the placement estimate, to within 12 ps. On the routed
+partition (6_final.odb with its SPEF, both corners loaded, each register's clock pin) the group
+means no longer agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - SS late arrival, mean (range), ps
+     - FF early arrival, mean, ps
+   * - free registers
+     - 2,776
+     - 621.0 (595.8 to 690.5)
+     - 330.0
+   * - table bank, P data gate
+     - 248
+     - 620.5
+     - 339.7
+   * - queue entries and head (five gates)
+     - 130 each
+     - 642.3 to 656.3
+     - 351.7 to 360.2
+   * - table macros
+     - 16
+     - 651.7 (619.6 to 683.7)
+     - 368.8
+   * - expansion elements, evaluation, challenge, fold (eleven gates)
+     - 124 to 128 each
+     - 665.2 to 684.1
+     - 365.9 to 381.0
+   * - table bank, E data gate
+     - 248
+     - 685.3
+     - 385.0
+
+The free registers, reached through short delay cells near the root, come out earliest, and the
+gated groups, whose trees hang from the tree's long first wires, 20 to 65 ps later. Every hold
+miss of part-signoff-1 read so far launches from an early group into a late one (the worst, -47.5
+ps at FF, from a free register at 321 ps to a fold register at 448 ps behind a 76 um leaf), and the
+SRAM read paths into early registers lose setup the same way. Balancing on the placement estimate
+is therefore not enough at this size: the groups need balancing again on the global route's
+parasitics, before the detailed route, where a delay cell costs no rerouting. That is the next
+change to route.tcl; it needs a new route of the partition and new views for the top, and has not
+been run. The table comes from scripts/clock_groups.tcl on build/cru_part/6_final.odb and its SPEF
+(about 10 minutes), which is a probe and not part of the flow.

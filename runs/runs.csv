@@ -18,5 +18,8 @@ part-signoff-1,4153068 (part-route-1b layout),cru_part,whole signoff run,-91.7,-
 top-place-5,69378ef place.tcl with the router's range to M8,cru_top,placement and global route,-141.3,-17132,,4366,,,routed partition views; -310.7 ps and TNS -6.1 ns at global route on the challenge inputs; no vertical overflow over the partitions (runs/top_placement.rst)
 top-place-6,top-place-5 with a 5.4 um row strip at the north pins,cru_top,placement and global route,-294.3,-19213,,5820,,,round-sum port register also feeds the combiner so it stays in the spine; -358.1 ps at global route; strip dropped
 top-cts-1,top-place-5 cts.tcl,cru_top,clock tree,,,,,,,trunk and 112 delay stages: top registers 911-992 ps against the partitions' 935 ps at SS; 492-548 against 581 ps at FF
-part-eco-1,working tree after 69378ef (eco.tcl and eco_route.tcl),cru_part,ECO on part-route-1b,+10.0,0,+15.0,,,,timer's view after repair on the SPEF (new nets without wires): 202 slew buffers; 501 resized; 2288 hold buffers; 4894 nets to reroute; with kept wires the detailed route reached 1.65 M violations at 30% (about 40 GB) and was stopped; rerouted whole from the guides: 54074 then 17786 then 16474 violations after three passes, still running (runs/part_backend.rst)
+part-eco-1,working tree after 69378ef (eco.tcl and eco_route.tcl),cru_part,ECO on part-route-1b,+10.0,0,+15.0,,,,timer's view after repair on the SPEF (new nets without wires): 202 slew buffers; 501 resized; 2288 hold buffers; 4894 nets to reroute; with kept wires the detailed route reached 1.65 M violations at 30% (about 40 GB) and was stopped; rerouted whole from the guides: 54074, 17786, 16474, 9276, 8750 violations after five passes (original route 262 after four), lost with the session; no ECO result; ECO now off by default (PART_ECO=1) (runs/part_backend.rst)
 top-route-1,working tree after 69378ef (route.tcl),cru_top,global route,,,,,,,stopped: 30 congestion passes not ended after 80 min and 10 passes in their fifth round after 37 min; the router gave up the clock nets' double-spacing rule one net at a time; the rule now comes off first
+top-route-2,working tree after 16b6c36 (route.tcl with the tree's rule off),cru_top,global route and repair,-376.3,-62671,-109.2,9021,,,global route ended in 10 min (overflow 9021 at the spine centre and the south channel: x 200-300 um); setup repair's first pass on 589 endpoints had not ended after 33 min (one rebuffering attempt repeated in the tail adder RSZ-2021); stopped; setup repair now sizes only
+part-signoff-2,16b6c36 (part-route-1b layout),cru_part,whole signoff run with --record,-91.7,-9766,-47.5,,0 judged DRC markers,,same items as part-signoff-1; gatesim 22 of 22 passes; 25 passed; open slack clocks electrical; runs/signoff.csv written; 79 min at -j 4
+part-skew-probe,16b6c36 (scripts/clock_groups.tcl on part-route-1b),cru_part,clock groups on extracted parasitics,,,,,,,group means at SS: free registers 621.0 ps; table P data 620.5; queue 642-656; macros 651.7; gated groups 665-685; the placement-estimate balance (12 ps) does not hold once routed (runs/part_backend.rst)

@@ -32,13 +32,16 @@ puts "route: non-default rule taken off $ruled nets"
 # Global route. Overflow that is left goes to the detailed router, as in the partition's route.
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $top_dir/5_1_congestion.rpt
+write_db $top_dir/5_1_grt_initial.odb
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on the routed parasitics. repair_design is left out, as in the partition's routing: after
-# global routing it spends tens of minutes in its wire-length search.
-repair_timing -setup -repair_tns 100
+# global routing it spends tens of minutes in its wire-length search. Setup repair sizes and swaps
+# threshold flavours only: with buffering allowed, its first pass over 589 endpoints had not ended
+# after 33 minutes, repeating one rebuffering attempt in the tail unit's adder (RSZ-2021).
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {150 40}
 check_placement -verbose

@@ -7,9 +7,11 @@ point. It is built in ASAP7 for 1.0 GHz at the slow corner as four copies of one
 (`cru_part`, sixteen 64x256 SRAMs each) around a spine of top logic (`cru_top`, four 128x64 SRAMs).
 
 The design is **not signed off**. The RTL and the bench are done, the partition is routed to a
-GDS that has had a whole sign-off run (part-signoff-1), and the top is placed with its clock tree
-built. The partition still misses setup, hold, slew and one clock slew limit, because its ECO
-stage has not yet run through, and the top is not routed (see Open items).
+GDS that has had whole sign-off runs (part-signoff-1, and part-signoff-2 recorded in
+runs/signoff.csv), and the top is placed with its clock tree built. The partition still misses
+setup, hold, slew and one clock slew limit, mostly because its clock groups, balanced on the
+placement estimate, spread once routed; the top is not routed yet (see Open items). The RTL is
+frozen (doc/plan.rst, RTL freeze).
 
 ![Placed partition: sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
 
@@ -24,12 +26,12 @@ a clock tree, and are development figures, not sign-off.
 | job cycles, eight claims | 17,000 | 16,653 (2.0% margin) | bench `+test=workload`, signoff bench at both levels | met |
 | partition placed at 1.0 GHz, SS | WNS >= -50 ps | +49.4 ps, TNS 0 | part-place-3 | met |
 | top placed at 1.0 GHz, SS | WNS >= -50 ps | best -56.0 ps at the placement estimate (top-place-4); with the router's layer range fixed, -141.3 ps at the placement estimate and -310.7 ps at global route, 4,366 overflow | top-place-4, top-place-5 | open: the 265 um north port runs over the partitions (runs/top_placement.rst) |
-| setup and hold in every mode, routed | no negative slack | partition: setup -91.7 ps (SS), hold -47.5 ps (FF); top not routed | part-signoff-1 | open |
+| setup and hold in every mode, routed | no negative slack | partition: setup -91.7 ps (SS), hold -47.5 ps (FF); top not routed | part-signoff-2 | open |
 | slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 1,200 data pins over, worst 1.29 ns; 3 clock pins at 68.4 ps | part-signoff-1 | open |
 | partition layout checks | signoff | equivalence, RTL, crossings, placement, macros, grid, routing, DRC, LVS (metal traced), IR, power pass | part-signoff-1 | met at the partition |
 | partition gate simulation | all runs, four starts | 22 of 22 on the synthesized and final netlists | 69378ef | met |
 | SLVT share | at most 28% of instances | placed: 0.0% partition, 3.7% top | part-place-3, top-place-3 | to be measured on the final databases |
-| clock skew across instances | 100 ps | partition alone: macro branch 127 ps after the capturing registers (SS, routed); top tree 911 to 992 ps against the partitions' 935 ps | part-route-1b, top-cts-1 | open |
+| clock skew across instances | 100 ps | partition alone: 100 ps (sign-off's figure), clock groups 621 to 685 ps at SS once routed; top tree 911 to 992 ps against the partitions' 935 ps | part-signoff-2, part-skew-probe, top-cts-1 | open |
 | static IR, rail / clock-tree cell | 3% / 2% at 1.25 x virus power | partition's own drop passes sign-off; placed, default activity: worst clock-tree cell 1.80% | part-signoff-1, top-place-4 | open until the top is routed |
 | idle standard-cell power | 15% of full load | placed, no tree: 2.31% | part-place-3, top-place-3 | open until the final netlists |
 | memory BIST on every macro | passes in final-netlist simulation | passes on the partition's final netlist (`+test=mbist`); top not routed | 69378ef | open at the top |
@@ -88,17 +90,21 @@ Python module and Python 3. The reference model uses the standard library alone.
 Everything that a whole sign-off run fails now is listed in signoff/pending with its reason and
 figure. In short:
 
-- The partition (part-route-1b) has had its first whole sign-off run (part-signoff-1). It passes everything but slack (setup -91.7 ps
-  at SS, hold -47.5 ps at FF), electrical (1,200 data pins over the slew limit) and clocks (three
-  clock pins 8 ps over 60 ps at TT). These are for the ECO stage (flow/cru_part/eco.tcl and
-  eco_route.tcl), which repairs on the extracted parasitics: its first half brings the timer's
-  view to +10.0 ps setup and +15.0 ps hold with 2,288 hold buffers and 202 slew buffers. Its
-  detailed route did not keep the untouched nets' wires (1.65 million violations at 30%), so the
-  second half now routes the whole block again from the guides. That route was still converging
-  more slowly than the original when this was written (16,474 violations after three passes), so
-  no ECO result has landed (runs/part_backend.rst, part-eco-1).
-- The partition's macro branch of the tree arrives 127 ps after the registers that capture the
-  SRAM read data once routed, which is over the 100 ps skew limit whatever the repairs do.
+- The partition (part-route-1b) has had two whole sign-off runs (part-signoff-1, part-signoff-2
+  with --record). It passes everything but slack (setup -91.7 ps at SS, hold -47.5 ps at FF),
+  electrical (1,200 data pins over the slew limit) and clocks (three clock pins 8 ps over 60 ps at
+  TT). The clock groups that cts.tcl balances to 12 ps on the placement estimate spread from 621 to
+  685 ps at SS once routed (part-skew-probe, scripts/clock_groups.tcl), which gives both the hold
+  misses and the SRAM read-data setup misses; balancing them again on the global route's
+  parasitics is the next change to the partition's route stage, not yet run. The ECO stage
+  (flow/cru_part/eco.tcl and eco_route.tcl) brings the timer's view to +10.0 ps setup and +15.0 ps
+  hold, but its detailed route did not keep the untouched nets' wires, and the whole-block
+  reroute from the guides still had 8,750 violations after five passes when the machine's session
+  ended. The ECO therefore runs only with `make PART_ECO=1`, and the final stage otherwise takes
+  the routed database (runs/part_backend.rst, part-eco-1).
+- Within the routed partition, sign-off's clock skew figure is 100 ps (part-signoff-2), at the
+  100 ps limit that the project's flat skew script applies across instances; the group spread
+  above is its cause, and no repair of data paths changes it.
 - The top misses its placement target. The global router blocked M7 over the partitions because
   M7 was its top layer; with the range ended at M8 at no capacity (top-place-5) no vertical
   overflow is left over the partitions, but the challenge inputs still miss by up to 310.7 ps at
@@ -111,7 +117,7 @@ figure. In short:
 - The project's own scripts (scan shift, four-state simulation, flat timing, clock skew, SLVT
   share, IR at clock-tree cells, idle power) are written, each with a bad-input test, and run by
   `make signoff`; they need the routed top.
-- RTL freeze is not declared.
+- RTL freeze is declared at commit a7ee975 (doc/plan.rst, RTL freeze); coverage stays in CI.
 
 Known weaknesses of the bench. The bench now checks every job's cycle count and each round's
 latency against the model within 2 cycles, which catches mutants that only cost cycles, and
