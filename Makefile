@@ -101,6 +101,15 @@ $(PART)/5_3_eco.odb: $(PART)/5_route.odb
 	cp $< $@
 endif
 
+# Clock ECO on the routed partition (clock_eco.tcl): the clock groups balanced again on the
+# extracted parasitics. An experiment, run by hand with make clock-eco-part; the final stage does not
+# take its database (runs/part_backend.rst, part-clock-eco-1).
+.PHONY: clock-eco-part
+clock-eco-part: $(PART)/5_4_clock_eco_grt.odb
+$(eval $(call stamp,$(PART)/clock_eco.stamp,$(PART)/5_route.odb $(PART_FLOW)/clock_eco.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
+$(PART)/5_4_clock_eco_grt.odb: $(PART)/clock_eco.stamp
+	$(call PART_RUN,clock_eco)
+
 $(eval $(call stamp,$(PART)/final.stamp,$(PART)/5_3_eco.odb $(PART_FLOW)/final.tcl,$(PART_SETTINGS)))
 $(PART)/6_final.odb: $(PART)/final.stamp
 	$(call PART_RUN,final)

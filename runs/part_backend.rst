@@ -303,3 +303,35 @@ parasitics, before the detailed route, where a delay cell costs no rerouting. Th
 change to route.tcl; it needs a new route of the partition and new views for the top, and has not
 been run. The table comes from scripts/clock_groups.tcl on build/cru_part/6_final.odb and its SPEF
 (about 10 minutes), which is a probe and not part of the flow.
+
+Clock ECO on the routed partition (part-clock-eco-1)
+----------------------------------------------------
+
+flow/cru_part/clock_eco.tcl (``make clock-eco-part``) tries that balance on the routed database
+instead: it extracts, finds each clock pin's group root (a clock gate's clock pin, or the first
+cell below the root drive for the free registers), and puts BUFx4 delay cells at the root of every
+group more than 12 ps earlier than the latest group's mean, as cts.tcl does, with all other cells
+locked. On part-route-1b (4 threads, 3.5 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, timer's view on the SPEF
+     - routed
+     - after the clock ECO
+   * - delay cells
+     - none
+     - 46 in one pass (about 23.7 ps each); spread of group means 65.7 to 33.6 ps
+   * - setup WNS / TNS (SS)
+     - -91.7 ps / -9.8 ns
+     - -117.4 ps / -13.3 ns
+   * - hold WNS / TNS (FF)
+     - -47.5 ps / -21.2 ns
+     - -34.7 ps / -3.2 ns
+
+Hold improves sixfold in total, but setup gets worse: the latest groups (the table bank's E data,
+the fold registers) lost the useful skew that their late clocks had given the paths into them,
+whose launching registers and macros are now as late (worst: into u_table_bank/e_data[103], then
+u_fold/w_lo[30]). Balancing every group to the latest one is therefore not the whole answer; the
+tree needs the balance before routing and a setup repair after it, on the same parasitics. No
+detailed route of this database was run, so it is a measurement only.

@@ -23,3 +23,4 @@ top-route-1,working tree after 69378ef (route.tcl),cru_top,global route,,,,,,,st
 top-route-2,working tree after 16b6c36 (route.tcl with the tree's rule off),cru_top,global route and repair,-376.3,-62671,-109.2,9021,,,global route ended in 10 min (overflow 9021 at the spine centre and the south channel: x 200-300 um); setup repair's first pass on 589 endpoints had not ended after 33 min (one rebuffering attempt repeated in the tail adder RSZ-2021); stopped; setup repair now sizes only
 part-signoff-2,16b6c36 (part-route-1b layout),cru_part,whole signoff run with --record,-91.7,-9766,-47.5,,0 judged DRC markers,,same items as part-signoff-1; gatesim 22 of 22 passes; 25 passed; open slack clocks electrical; runs/signoff.csv written; 79 min at -j 4
 part-skew-probe,16b6c36 (scripts/clock_groups.tcl on part-route-1b),cru_part,clock groups on extracted parasitics,,,,,,,group means at SS: free registers 621.0 ps; table P data 620.5; queue 642-656; macros 651.7; gated groups 665-685; the placement-estimate balance (12 ps) does not hold once routed (runs/part_backend.rst)
+part-clock-eco-1,working tree after 27500d7 (clock_eco.tcl on part-route-1b),cru_part,clock ECO first half (no detailed route),-117.4,-13293,-34.7,,,,46 delay cells at the roots of early clock groups; hold TNS -21.2 to -3.2 ns; setup worse since the latest groups lost their useful skew (runs/part_backend.rst)

@@ -16,6 +16,10 @@ $(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/4_cts.odb $(TOP_FLOW)/route.tcl $(
 $(TOP)/5_route.odb: $(TOP)/route.stamp
 	$(call TOP_RUN,route)
 
+# The ECO on extracted parasitics runs only with TOP_ECO = 1, as at the partition; by default the
+# final stage takes the routed database.
+TOP_ECO ?= 0
+ifeq ($(TOP_ECO),1)
 $(eval $(call stamp,$(TOP)/eco.stamp,$(TOP)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETTINGS)))
 $(TOP)/5_3_eco_grt.odb: $(TOP)/eco.stamp
 	$(call TOP_RUN,eco)
@@ -23,6 +27,10 @@ $(TOP)/5_3_eco_grt.odb: $(TOP)/eco.stamp
 $(eval $(call stamp,$(TOP)/eco_route.stamp,$(TOP)/5_3_eco_grt.odb $(TOP_FLOW)/eco_route.tcl,$(TOP_SETTINGS)))
 $(TOP)/5_3_eco.odb: $(TOP)/eco_route.stamp
 	$(call TOP_RUN,eco_route)
+else
+$(TOP)/5_3_eco.odb: $(TOP)/5_route.odb
+	cp $< $@
+endif
 
 $(eval $(call stamp,$(TOP)/final.stamp,$(TOP)/5_3_eco.odb $(TOP_FLOW)/final.tcl,$(TOP_SETTINGS)))
 $(TOP)/6_final.odb: $(TOP)/final.stamp

@@ -41,8 +41,10 @@ report_worst_slack -min -digits 1
 # global routing it spends tens of minutes in its wire-length search. Setup repair sizes and swaps
 # threshold flavours only: with buffering allowed, its first pass over 589 endpoints had not ended
 # after 33 minutes, repeating one rebuffering attempt in the tail unit's adder (RSZ-2021).
+# Hold is not repaired here: at global route 2,641 endpoints missed (-109.2 ps, mostly scan
+# inputs), and the repair had not ended one pass after 40 minutes, since each buffer reroutes its
+# neighbourhood. The tree stage repaired hold with a 10 ps margin; what is left goes to sign-off.
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {150 40}
 check_placement -verbose
 
