@@ -92,7 +92,8 @@ def bench(top, watched, cycles):
 
 def main():
     args = arguments()
-    out = Path(args.out)
+    # Absolute, since the simulation runs inside it
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     iverilog = gate_sim.need_tool(args.iverilog)
     vvp = gate_sim.need_tool(args.vvp)

@@ -151,7 +151,8 @@ def check_chain(label, length, inputs, outputs, pulses):
 
 def main():
     args = arguments()
-    out = Path(args.out)
+    # Absolute, since the simulation runs inside it
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     verilator = gate_sim.need_tool(args.verilator)
     name = "cru_top" if args.level == "top" else "cru_part"

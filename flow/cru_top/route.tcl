@@ -50,7 +50,7 @@ check_placement -verbose
 
 # Reroute what the repairs changed
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $top_dir/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $top_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
