@@ -24,3 +24,6 @@ top-route-2,working tree after 16b6c36 (route.tcl with the tree's rule off),cru_
 part-signoff-2,16b6c36 (part-route-1b layout),cru_part,whole signoff run with --record,-91.7,-9766,-47.5,,0 judged DRC markers,,same items as part-signoff-1; gatesim 22 of 22 passes; 25 passed; open slack clocks electrical; runs/signoff.csv written; 79 min at -j 4
 part-skew-probe,16b6c36 (scripts/clock_groups.tcl on part-route-1b),cru_part,clock groups on extracted parasitics,,,,,,,group means at SS: free registers 621.0 ps; table P data 620.5; queue 642-656; macros 651.7; gated groups 665-685; the placement-estimate balance (12 ps) does not hold once routed (runs/part_backend.rst)
 part-clock-eco-1,working tree after 27500d7 (clock_eco.tcl on part-route-1b),cru_part,clock ECO first half (no detailed route),-117.4,-13293,-34.7,,,,46 delay cells at the roots of early clock groups; hold TNS -21.2 to -3.2 ns; setup worse since the latest groups lost their useful skew (runs/part_backend.rst)
+top-route-3,9d67f7f route.tcl (sizing-only setup repair),cru_top,global route and repair,-346.5,-20889,-109.2,9021,,,setup repair resized 691 cells (557 Vt swaps) and removed 128 buffers; hold repair had not ended one pass after 40 min (2641 endpoints); stopped; hold no longer repaired after global route
+top-route-4,working tree after 9d67f7f (no hold repair at global route),cru_top,global route and repair,-346.5,-20889,-109.2,9021,,,stopped at global_route -end_incremental (GRT-0116); -allow_congestion added
+top-route-5,bdafe99 route.tcl,cru_top,global route and repair,-346.5,-20889,-109.2,9021,,,5_1_grt.odb written; detailed_route stopped on its deprecated layer options (DRT-0509); detailed route split into droute.tcl with set_routing_layers -signal M2-M7; tie net of 532 loads in the tail adder (11.1 ns slew) (runs/top_backend.rst)

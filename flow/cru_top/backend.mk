@@ -13,8 +13,13 @@ $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call TOP_RUN,cts)
 
 $(eval $(call stamp,$(TOP)/route.stamp,$(TOP)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETTINGS)))
-$(TOP)/5_route.odb: $(TOP)/route.stamp
+$(TOP)/5_1_grt.odb: $(TOP)/route.stamp
 	$(call TOP_RUN,route)
+
+# Detailed route in a session of its own, restarted from the saved global route
+$(eval $(call stamp,$(TOP)/droute.stamp,$(TOP)/5_1_grt.odb $(TOP_FLOW)/droute.tcl,$(TOP_SETTINGS)))
+$(TOP)/5_route.odb: $(TOP)/droute.stamp
+	$(call TOP_RUN,droute)
 
 # The ECO on extracted parasitics runs only with TOP_ECO = 1, as at the partition; by default the
 # final stage takes the routed database.

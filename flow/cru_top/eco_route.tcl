@@ -9,13 +9,14 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 source $platform/setRC.tcl
-# The global router's range ends at M8 at no capacity, as in the route stage
-set_routing_layers -signal M2-M8 -clock M4-M7
+# Top signals end at M7, as in the detailed route stage (detailed_route's own layer options are
+# deprecated and stop it, DRT-0509)
+set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # An ECO's detailed route can stop on a pin without an access point (DRT-1231) on nets that were
 # not touched. The fallback then takes every signal wire off and routes again from the guides.
-if {[catch {detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $top_dir/5_3_eco_drc.rpt \
+if {[catch {detailed_route -output_drc $top_dir/5_3_eco_drc.rpt \
     -verbose 1} message]} {
   puts "eco: detailed route stopped ($message); routing every signal net again from its guides"
   foreach net [$block getNets] {
@@ -23,7 +24,7 @@ if {[catch {detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -outpu
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $top_dir/5_3_eco_drc.rpt \
+  detailed_route -output_drc $top_dir/5_3_eco_drc.rpt \
     -verbose 1
 }
 

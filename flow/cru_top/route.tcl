@@ -1,4 +1,4 @@
-# cru_top routing
+# cru_top global routing and its repairs; droute.tcl routes in detail in a session of its own
 
 set top_dir $::env(TOP_DIR)
 read_db $top_dir/4_cts.odb
@@ -59,27 +59,3 @@ report_tns -min -digits 1
 report_clock_skew -include_internal_latency -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $top_dir/5_1_grt.odb
-
-# Detailed route. ASAP7 has no antenna rules, so no repair stage runs before it.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $top_dir/5_2_route_drc.rpt -save_guide_updates -verbose 1
-write_db $top_dir/5_2_droute.odb
-
-# Fill, then the supplies of everything added since placement
-# Fill of every flavour, since a gap takes a filler of its neighbours' threshold implant
-set fillers {}
-foreach vt $::env(FLOW_VT) {
-  set tag [string map {VT ""} $vt]
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-
-# global_connect skips cells marked do-not-touch, which the clock trunk is, so the mark comes off
-# while the supplies are joined
-set held [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
-foreach inst $held { $inst setDoNotTouch 0 }
-global_connect
-foreach inst $held { $inst setDoNotTouch 1 }
-check_placement -verbose
-
-write_db $top_dir/5_route.odb
