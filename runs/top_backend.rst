@@ -67,3 +67,38 @@ one TIELOx1, 11.1 ns of slew on its loads). floorplan.tcl gives every tie load i
 so the loads were joined again later, most likely when placement removed the synthesised
 buffers of that constant. Running repair_tie_fanout again after the buffers are removed is the fix
 for the next placement; it has not been run.
+
+Detailed route (top-droute-1)
+-----------------------------
+
+droute.tcl from top-route-5's saved global route, 10 threads, peak 16.6 GB so far. Violations
+after each pass (the partition's clean route of part-route-1b for comparison):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - top, violations (minutes)
+     - partition
+   * - first
+     - 35,879 (25.8)
+     - 40,941
+   * - second
+     - 9,487 (26.2)
+     - 7,550
+   * - third
+     - 7,272 (11.1)
+     - 6,392
+   * - fourth
+     - 2,696 (7.8)
+     - 262
+   * - fifth to eighth
+     - 2,369, 2,255, 2,163, 2,153 (5 to 7 each)
+     - 0
+
+The route converges slowly after the fourth pass, as the global route's 9,021 units of overflow at
+the spine centre and in the south channel let expect: the violations left sit where the router
+had no room. When this was written the route was still running, so the top has no routed
+database, GDS or sign-off run yet. What would cut the overflow: a lower placement density in the
+spine centre (the combiner, tail unit and challenge interface are packed there), or a wider
+spine, which the floorplan fixes at 60 um.

@@ -8,16 +8,17 @@ point. It is built in ASAP7 for 1.0 GHz at the slow corner as four copies of one
 
 The design is **not signed off**. The RTL and the bench are done, the partition is routed to a
 GDS that has had whole sign-off runs (part-signoff-1, and part-signoff-2 recorded in
-runs/signoff.csv), and the top is placed with its clock tree built. The partition still misses
-setup, hold, slew and one clock slew limit, mostly because its clock groups, balanced on the
-placement estimate, spread once routed; the top is not routed yet (see Open items). The RTL is
-frozen (doc/plan.rst, RTL freeze).
+runs/signoff.csv), and the top is globally routed with its detailed route under way. The
+partition still misses setup, hold, slew and one clock slew limit, mostly because its clock
+groups, balanced on the placement estimate, spread once routed; the top has no routed database,
+GDS or sign-off run yet (see Open items). The RTL is frozen (doc/plan.rst, RTL freeze).
 
 ![Placed partition: sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
 
 ## Targets and measured results
 
-Figures are from commit 69378ef and the runs named (runs/runs.csv), unless a row says otherwise.
+Figures are from the runs named (runs/runs.csv, which gives each run's commit); the partition's
+sign-off figures are from part-signoff-2 on commit 16b6c36.
 Figures marked placed come from the project's own scripts on placed databases, before the top had
 a clock tree, and are development figures, not sign-off.
 
@@ -26,10 +27,10 @@ a clock tree, and are development figures, not sign-off.
 | job cycles, eight claims | 17,000 | 16,653 (2.0% margin) | bench `+test=workload`, signoff bench at both levels | met |
 | partition placed at 1.0 GHz, SS | WNS >= -50 ps | +49.4 ps, TNS 0 | part-place-3 | met |
 | top placed at 1.0 GHz, SS | WNS >= -50 ps | best -56.0 ps at the placement estimate (top-place-4); with the router's layer range fixed, -141.3 ps at the placement estimate and -310.7 ps at global route, 4,366 overflow | top-place-4, top-place-5 | open: the 265 um north port runs over the partitions (runs/top_placement.rst) |
-| setup and hold in every mode, routed | no negative slack | partition: setup -91.7 ps (SS), hold -47.5 ps (FF); top not routed | part-signoff-2 | open |
-| slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 1,200 data pins over, worst 1.29 ns; 3 clock pins at 68.4 ps | part-signoff-1 | open |
-| partition layout checks | signoff | equivalence, RTL, crossings, placement, macros, grid, routing, DRC, LVS (metal traced), IR, power pass | part-signoff-1 | met at the partition |
-| partition gate simulation | all runs, four starts | 22 of 22 on the synthesized and final netlists | 69378ef | met |
+| setup and hold in every mode, routed | no negative slack | partition: setup -91.7 ps (SS), hold -47.5 ps (FF); top at global route: setup -346.5 ps, hold -109.2 ps | part-signoff-2, top-route-5 | open |
+| slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 1,200 data pins over, worst 1.29 ns; 3 clock pins at 68.4 ps | part-signoff-2 | open |
+| partition layout checks | signoff | equivalence, RTL, crossings, placement, macros, grid, routing, DRC, LVS (metal traced), IR, power pass | part-signoff-2 | met at the partition |
+| partition gate simulation | all runs, four starts | 22 of 22 on the synthesized and final netlists | part-signoff-2 | met |
 | SLVT share | at most 28% of instances | placed: 0.0% partition, 3.7% top | part-place-3, top-place-3 | to be measured on the final databases |
 | clock skew across instances | 100 ps | partition alone: 100 ps (sign-off's figure), clock groups 621 to 685 ps at SS once routed; top tree 911 to 992 ps against the partitions' 935 ps | part-signoff-2, part-skew-probe, top-cts-1 | open |
 | static IR, rail / clock-tree cell | 3% / 2% at 1.25 x virus power | partition's own drop passes sign-off; placed, default activity: worst clock-tree cell 1.80% | part-signoff-1, top-place-4 | open until the top is routed |
@@ -64,7 +65,8 @@ Other targets: `make place-part`, `make cts-part`, `make route-part`, `make fina
 the top, and then the project's own checks. Build results go to `build/`, which is meant to be a
 link to a cache folder. Stages rerun when the content of their inputs changes. Each back-end stage
 saves its database, and the ECO stage is split so that its detailed route runs in a session of
-its own.
+its own. The ECO stages run only with `make PART_ECO=1` or `TOP_ECO=1`; by default the final stage
+takes the routed database. `make clock-eco-part` runs the partition's clock ECO experiment.
 
 Tools that must be installed: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts),
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator 5, KLayout's
@@ -111,12 +113,18 @@ figure. In short:
   global route, because some port nets are detoured and the 265 um run over a partition sits
   inside the ports' 450 ps. A row strip at the north pins (top-place-6) could not hold the
   round-sum port register, which also feeds the combiner (runs/top_placement.rst).
-- The top's clock tree is built on top-place-5 (top-cts-1). Its route stage had not finished its
-  global route when it was stopped (the tree's double-spacing rule made the router loop; the rule
-  now comes off first), so the top has no routed database, GDS or sign-off run yet.
+- The top's clock tree is built on top-place-5 (top-cts-1). Its global route (top-route-5) ends
+  with 9,021 units of overflow, nearly all at the spine centre and in the south channel, and on
+  its parasitics setup misses by 346.5 ps on the challenge inputs after sizing and hold by
+  109.2 ps, mostly on scan inputs; hold is not repaired after global routing, since that repair
+  had not ended a pass in 40 minutes. The detailed route (top-droute-1, droute.tcl) had 2,153
+  violations after eight passes and was still running when this was written, so the top has no
+  routed database, GDS or sign-off run yet (runs/top_backend.rst). The same parasitics show a
+  tie net of 532 loads in the tail unit's adder, joined again after floorplan.tcl split it.
 - The project's own scripts (scan shift, four-state simulation, flat timing, clock skew, SLVT
   share, IR at clock-tree cells, idle power) are written, each with a bad-input test, and run by
-  `make signoff`; they need the routed top.
+  `make signoff`. The scan shift and four-state simulations pass on the routed partition's final
+  netlist; the others need the routed top.
 - RTL freeze is declared at commit a7ee975 (doc/plan.rst, RTL freeze); coverage stays in CI.
 
 Known weaknesses of the bench. The bench now checks every job's cycle count and each round's
