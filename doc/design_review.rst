@@ -63,7 +63,8 @@ the plan and the testbench run or sign-off check that now covers it.
      - serious
      - ``clk_en`` includes ``mbist_en``, and the SRAM wrappers' gates open for BIST.
      - ``+test=mbist`` on the RTL, and in gate simulation of the routed partition's final netlist
-       within the top's RTL (sign-off gatesim, 69378ef); the top's final netlist is not built yet
+       within the top's RTL (sign-off gatesim, 69378ef and part-signoff-2); the top's final netlist is not
+       built yet (its detailed route, top-droute-1, had not ended)
    * - 9
      - With ``scan_en`` at 1 in the flow's constraints the clock gates pass no edge in OpenSTA, so
        shift hold is never repaired, although sign-off times it.
@@ -100,7 +101,8 @@ the plan and the testbench run or sign-off check that now covers it.
        in the top grid, whose M8 and M9 straps then went from one pair every 50 um to one every
        10 um. Rerun on the placed top-place-4 it read 1.80% (top 10.9 mV, partition 1.7 mV). The
        top's own drop of about 11 mV at 1.25 x power is near its 1.1% share at 1.0 x, and sign-off
-       IR passes on the routed partition alone (part-signoff-1) and is not run at the top yet
+       IR passes on the routed partition alone (part-signoff-1, part-signoff-2) and is not run at the
+       top yet
    * - 14
      - ``clk_en`` registered inside the partition could never reopen the gate behind it, and
        ahead of the partition's tree it would be clocked 150 to 300 ps early and fail the port
