@@ -179,3 +179,34 @@ What limits it is the 265 um run of each north port net over a partition inside 
 450 ps: the router does not keep every such net straight on M7, and nothing can be placed on the
 way. Routing those nets first, or as straight M7 wires drawn before global routing, is what
 remains to try.
+
+Seventh placement (top-place-7): a lower density
+------------------------------------------------
+
+The top's global route after the tree leaves its overflow at the spine centre and in the south
+channel (runs/top_backend.rst). To see whether the placer's packing there is the cause,
+top-place-5's flow was run with the global placement density at 0.35 in place of 0.50 (a copy of
+place.tcl with that one change, 4 threads, same views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-place-5 (0.50)
+     - top-place-7 (0.35)
+   * - setup, placement estimate
+     - -141.3 ps, TNS -17.1 ns
+     - -209.2 ps, TNS -16.8 ns
+   * - hold, placement estimate
+     - -123.8 ps
+     - -132.9 ps
+   * - overflow at global route
+     - 4,366
+     - 4,515
+   * - setup at global route
+     - -310.7 ps
+     - -247.8 ps, TNS -10.6 ns
+
+Spreading the cells did not lower the overflow, so the spine's congestion comes from the wires
+that meet at its centre (the partitions' buses to the combiner and the tail unit), not from the
+cells' packing, and the density stays at 0.50. The change was not committed to place.tcl.
