@@ -95,6 +95,9 @@ after each pass (the partition's clean route of part-route-1b for comparison):
    * - fifth to eighth
      - 2,369, 2,255, 2,163, 2,153 (5 to 7 each)
      - 0
+   * - ninth to twelfth
+     - 2,106, 2,051, 1,907, 1,572
+     - none run
 
 The route converges slowly after the fourth pass, as the global route's 9,021 units of overflow at
 the spine centre and in the south channel let expect: the violations left sit where the router

@@ -117,8 +117,8 @@ figure. In short:
   with 9,021 units of overflow, nearly all at the spine centre and in the south channel, and on
   its parasitics setup misses by 346.5 ps on the challenge inputs after sizing and hold by
   109.2 ps, mostly on scan inputs; hold is not repaired after global routing, since that repair
-  had not ended a pass in 40 minutes. The detailed route (top-droute-1, droute.tcl) had 2,153
-  violations after eight passes and was still running when this was written, so the top has no
+  had not ended a pass in 40 minutes. The detailed route (top-droute-1, droute.tcl) had 1,572
+  violations after twelve passes and was still running when this was written, so the top has no
   routed database, GDS or sign-off run yet (runs/top_backend.rst). The same parasitics show a
   tie net of 532 loads in the tail unit's adder, joined again after floorplan.tcl split it.
 - The project's own scripts (scan shift, four-state simulation, flat timing, clock skew, SLVT
