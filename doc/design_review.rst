@@ -64,7 +64,7 @@ the plan and the testbench run or sign-off check that now covers it.
      - ``clk_en`` includes ``mbist_en``, and the SRAM wrappers' gates open for BIST.
      - ``+test=mbist`` on the RTL, and in gate simulation of the routed partition's final netlist
        within the top's RTL (sign-off gatesim, 69378ef and part-signoff-2); the top's final netlist is not
-       built yet (its detailed route, top-droute-1, had not ended)
+       built yet (its detailed route, top-droute-1, was stopped at 1,368 violations)
    * - 9
      - With ``scan_en`` at 1 in the flow's constraints the clock gates pass no edge in OpenSTA, so
        shift hold is never repaired, although sign-off times it.

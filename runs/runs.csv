@@ -27,5 +27,5 @@ part-clock-eco-1,working tree after 27500d7 (clock_eco.tcl on part-route-1b),cru
 top-route-3,9d67f7f route.tcl (sizing-only setup repair),cru_top,global route and repair,-346.5,-20889,-109.2,9021,,,setup repair resized 691 cells (557 Vt swaps) and removed 128 buffers; hold repair had not ended one pass after 40 min (2641 endpoints); stopped; hold no longer repaired after global route
 top-route-4,working tree after 9d67f7f (no hold repair at global route),cru_top,global route and repair,-346.5,-20889,-109.2,9021,,,stopped at global_route -end_incremental (GRT-0116); -allow_congestion added
 top-route-5,bdafe99 route.tcl,cru_top,global route and repair,-346.5,-20889,-109.2,9021,,,5_1_grt.odb written; detailed_route stopped on its deprecated layer options (DRT-0509); detailed route split into droute.tcl with set_routing_layers -signal M2-M7; tie net of 532 loads in the tail adder (11.1 ns slew) (runs/top_backend.rst)
-top-droute-1,7f43209 droute.tcl on top-route-5,cru_top,detailed route,,,,,1572 router violations after 12 passes,,35879 9487 7272 2696 2369 2255 2163 2153 2106 2051 1907 1572 violations; still running when recorded; peak 16.6 GB at 10 threads (runs/top_backend.rst)
+top-droute-1,7f43209 droute.tcl on top-route-5,cru_top,detailed route,,,,,1368 router violations after 13 passes,,35879 9487 7272 2696 2369 2255 2163 2153 2106 2051 1907 1572 1368 violations; passes grew to about 50 min; stopped; no database written; peak 16.6 GB at 10 threads (runs/top_backend.rst)
 top-place-7,c9e5499 place.tcl with global placement density 0.35 (copy; not committed),cru_top,placement and global route,-209.2,-16796,-132.9,4515,,,-247.8 ps and TNS -10.6 ns at global route; overflow not lowered (4366 at 0.50); density stays 0.50 (runs/top_placement.rst)

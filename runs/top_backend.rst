@@ -98,10 +98,15 @@ after each pass (the partition's clean route of part-route-1b for comparison):
    * - ninth to twelfth
      - 2,106, 2,051, 1,907, 1,572
      - none run
+   * - thirteenth
+     - 1,368 (about 50)
+     - none run
 
 The route converges slowly after the fourth pass, as the global route's 9,021 units of overflow at
 the spine centre and in the south channel let expect: the violations left sit where the router
-had no room. When this was written the route was still running, so the top has no routed
-database, GDS or sign-off run yet. What would cut the overflow: a lower placement density in the
+had no room. The passes grew to about 50 minutes each, and the run was stopped after the
+thirteenth at 1,368 violations, since a further pass would not have ended within the machine's
+session. The detailed router writes no database before it ends, so the top has no routed
+database, GDS or sign-off run yet. The next route needs less overflow first. What would cut the overflow: a lower placement density in the
 spine centre (the combiner, tail unit and challenge interface are packed there), or a wider
 spine, which the floorplan fixes at 60 um.

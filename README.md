@@ -8,7 +8,7 @@ point. It is built in ASAP7 for 1.0 GHz at the slow corner as four copies of one
 
 The design is **not signed off**. The RTL and the bench are done, the partition is routed to a
 GDS that has had whole sign-off runs (part-signoff-1, and part-signoff-2 recorded in
-runs/signoff.csv), and the top is globally routed with its detailed route under way. The
+runs/signoff.csv), and the top is globally routed, its detailed route not yet clean. The
 partition still misses setup, hold, slew and one clock slew limit, mostly because its clock
 groups, balanced on the placement estimate, spread once routed; the top has no routed database,
 GDS or sign-off run yet (see Open items). The RTL is frozen (doc/plan.rst, RTL freeze).
@@ -117,8 +117,8 @@ figure. In short:
   with 9,021 units of overflow, nearly all at the spine centre and in the south channel, and on
   its parasitics setup misses by 346.5 ps on the challenge inputs after sizing and hold by
   109.2 ps, mostly on scan inputs; hold is not repaired after global routing, since that repair
-  had not ended a pass in 40 minutes. The detailed route (top-droute-1, droute.tcl) had 1,572
-  violations after twelve passes and was still running when this was written, so the top has no
+  had not ended a pass in 40 minutes. The detailed route (top-droute-1, droute.tcl) was stopped after
+  thirteen passes at 1,368 violations, with each pass taking about 50 minutes, so the top has no
   routed database, GDS or sign-off run yet (runs/top_backend.rst). The same parasitics show a
   tie net of 532 loads in the tail unit's adder, joined again after floorplan.tcl split it.
 - The project's own scripts (scan shift, four-state simulation, flat timing, clock skew, SLVT
