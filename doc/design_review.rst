@@ -158,3 +158,24 @@ A second reading of the fixed plan found four more cases.
      - Budgets count from the mean clock arrival at the port registers, and the chip's clock tree
        requirement is in the integration notes (section Clocks).
      - sign-off clocks and constraint checks
+
+A reading of the floorplan change that moved the top macro pairs out of the spine centre (design
+specification, section Block) found one more case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - The change's reason said the tail unit alone uses the gathered-table macros, but
+       ``res_if`` reads them for every result beat with unregistered read data, so with the pair
+       at 430 um that path and its read request each cross about 380 um of the spine.
+     - minor
+     - The specification states the path. By estimate it closes within the cycle at SS
+       (about 490 ps for the read, 450 ps for the request).
+     - sign-off timing of cru_top (slack), not run yet on this floorplan

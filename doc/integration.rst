@@ -1,7 +1,7 @@
 Didcot-CRU integration notes
 ============================
 
-Didcot-CRU is delivered as a hard block of 536.856 x 584.820 um. It routes signals on M1 to M7 and
+Didcot-CRU is delivered as a hard block of 536.856 x 604.800 um. It routes signals on M1 to M7 and
 uses M8 and M9 for its power grid, so the chip routes nothing over it. Inside it four copies of the
 partition ``cru_part`` stand around a horizontal spine of top logic, and every pin sits where its
 data flow meets the spine. The pins, budgets and protocols are given in the Didcot-CRU design
@@ -25,7 +25,7 @@ Pins
      - 520
      - west
      - M4, M6
-     - the 60 um end of the spine, facing the NoC router
+     - the 80 um end of the spine, facing the NoC router
    * - ``rs_*``, ``ch_*``
      - 261
      - north

@@ -651,30 +651,47 @@ Block
 
 The four partitions stand 2 x 2, at R0 (north-west, ``u_part0``), MY (north-east, ``u_part1``), MX
 (south-west, ``u_part2``) and R180 (south-east, ``u_part3``), so that every spine edge faces the
-spine. A horizontal spine of 60 um runs the full width between the rows, and a 12 um channel
+spine. A horizontal spine of 80 um runs the full width between the rows, and a 12 um channel
 separates the columns. The block is therefore about 537 um wide (2 x 262.44 + 12) and about
-585 um tall (2 x 262.44 + 60), with the exact figures set by the track and row grids.
+605 um tall (2 x 262.44 + 80), with the exact figures set by the track and row grids.
 
-The top routes on M1 to M7. The spine's 60 um carries 1,248 M4 tracks and 936 M6 tracks, 2,184
-horizontal tracks with M2 left to the cells. The busiest cut, between the west partitions' pins
-and the spine centre, carries about 1,000 wires: the table bus to the east partitions (about 280,
-descriptor elements sharing it), the result data back to the west end (about 260), the round sums
-of the two west partitions (250), the challenge to them (125) and commands, BIST, resets and fail
-bits (about 60). A 40 um spine would give that cut 70% of its tracks, but the same spine must also
-hold the top's 44,000 cells and four SRAMs, and at 40 um global routing overflowed at its middle
-by 190,000 units, mostly on M2 where the cells' pins are. The spine is therefore 60 um.
+The top routes on M1 to M7. Every horizontal top wire runs in the spine, on M2, M4 and M6, since
+the partitions take M1 to M6 and M7 is vertical. The plan's count for the busiest cut, between the
+west partitions' pins and the spine centre, was about 1,000 wires: the table bus to the east
+partitions (about 280, descriptor elements sharing it), the result data back to the west end
+(about 260), the round sums of the two west partitions (250), the challenge to them (125) and
+commands, BIST, resets and fail bits (about 60). Measured on the placed top (runs/top_backend.rst,
+spine congestion), that cut carries about 1,850 nets, because the tail unit and the combiner,
+which spread over it, add 450 to 550 of their own. A 60 um spine gives 1,248 M4 and 936 M6
+tracks, 1,638 after the global router's 25% derating, and its global route after the clock tree
+kept overflowing there. An 80 um spine gives 1,664 M4 and 1,248 M6 tracks, 2,184 after
+derating, and routed globally without overflow after the clock tree (top-route-7). The spine is
+therefore 80 um. At 40 um, an early global route overflowed at the middle by 190,000 units,
+mostly on M2 where the cells' pins are.
 
 A 12 um channel holds 333 M3, 250 M5 and 187 M7 tracks. The 261 round-sum and challenge pins
 would not fit it beside repeaters and power, so the north pins (round sum, challenge) and the
 south pins (AHB, test) are on M7 over the partitions, which stop at M6, and run straight down to
 port registers in the spine. The channels carry only the clocks and resets, which enter at the
 south centre and rise in the south channel, and power. The load and result pins, 520 of them,
-enter the west end of the spine on M4 and M6, where the 60 um edge offers 624 M4 and 468 M6 sites
+enter the west end of the spine on M4 and M6, where the 80 um edge offers 832 M4 and 624 M6 sites
 at two tracks apart.
 
-The descriptor and gathered-table macros, the combiner, the tail unit, the sequencer and
-``chal_if`` sit near the spine centre. ``ld_if`` and ``res_if`` sit at the west end, and the AHB
-slave and BIST controller near the top of the south channel.
+Measured on the placed top (runs/top_backend.rst, spine congestion), the busiest cut, at 200 to
+250 um from the west edge, carries about 1,860 nets rather than 1,000, since the tail unit and the
+combiner spread over it add their own. Each top macro blocks M1 to M4 over its 21.6 um, so a
+macro in that cut leaves only M6 across it. The combiner, the tail unit, the sequencer and
+``chal_if`` therefore sit near the spine centre, and the two macro pairs sit where the spine's
+traffic is lightest: the descriptor pair centred 95 um from the west edge, between ``ld_if``,
+which writes it, and the combiner, and the gathered-table pair centred at 430 um, east of the
+tail unit (cuts of about 710 and 180 nets). The gathered-table pair is written by the combiner's
+gather and by the tail unit, and read by the tail unit and, during the result stream, by
+``res_if`` at the west end, whose read data is not registered on the way. That path and the
+request that opens it now cross about 380 um of the spine each way, within a cycle with margin
+at SS by estimate, and sign-off timing covers both. ``ld_if`` and ``res_if`` sit at
+the west end, and the AHB slave and BIST controller near the top of the south channel. The port
+buffers and registers of the north and south pins stand at the spine's edges below and above
+their pins.
 
 The outlines are fixed at RTL freeze. The partition's rests on the measured cell area above, and
 each synthesis run records the measured count.
@@ -929,7 +946,8 @@ checked by CI (``signoff run --only coverage``).
 
 The partition outline is fixed with it: the 262.44 x 262.44 um die of the floorplan above, with its
 sixteen macros in four columns and the spine-edge band. The top's outline follows from it and the
-60 um spine.
+spine, which was widened from 60 to 80 um after the freeze, when the top's global route after the
+clock tree showed the spine's horizontal tracks short (section Block).
 
 After the freeze, an RTL change needs a reason from a report, a review finding or a failing test,
 and its commit message names it.

@@ -29,3 +29,12 @@ top-route-4,working tree after 9d67f7f (no hold repair at global route),cru_top,
 top-route-5,bdafe99 route.tcl,cru_top,global route and repair,-346.5,-20889,-109.2,9021,,,5_1_grt.odb written; detailed_route stopped on its deprecated layer options (DRT-0509); detailed route split into droute.tcl with set_routing_layers -signal M2-M7; tie net of 532 loads in the tail adder (11.1 ns slew) (runs/top_backend.rst)
 top-droute-1,7f43209 droute.tcl on top-route-5,cru_top,detailed route,,,,,1368 router violations after 13 passes,,35879 9487 7272 2696 2369 2255 2163 2153 2106 2051 1907 1572 1368 violations; passes grew to about 50 min; stopped; no database written; peak 16.6 GB at 10 threads (runs/top_backend.rst)
 top-place-7,c9e5499 place.tcl with global placement density 0.35 (copy; not committed),cru_top,placement and global route,-209.2,-16796,-132.9,4515,,,-247.8 ps and TNS -10.6 ns at global route; overflow not lowered (4366 at 0.50); density stays 0.50 (runs/top_placement.rst)
+top-place-8,working tree after 69920e5 (memory pairs at x 95 and 430 um; spine 60 um),cru_top,placement and global route,-169.4,-17069,-122.9,1272,,,global route -170.7 ps; overflow only at the south die edge (south port buffers in the channel) (runs/top_backend.rst)
+top-place-9,working tree after 69920e5 (spine 80 um; memories at the centre),cru_top,placement and global route,-139.9,-15495,-125.6,1240,,,global route -148.1 ps; overflow only at the south die edge (runs/top_backend.rst)
+top-place-10,working tree after 69920e5 (spine 80 um; memory pairs at x 95 and 430 um),cru_top,placement and global route,-210.8,-17068,-125.4,1260,,,global route -157.3 ps; overflow only at the south die edge (runs/top_backend.rst)
+top-place-11,working tree after 69920e5 (top-place-8 with the south port chains moved to the spine edge),cru_top,placement and global route,-169.4,-17132,-122.9,48,,,global route -186.7 ps (runs/top_backend.rst)
+top-place-12,working tree after 69920e5 (top-place-10 with the south port chains moved; the committed floorplan),cru_top,placement and global route,-210.8,-17100,-125.4,0,,,global route -168.4 ps (runs/top_backend.rst)
+top-cts-2,working tree after 69920e5 (on top-place-11),cru_top,clock tree,-251.2,-9715,+9.9,,,,172 delay stages; 5763 hold buffers; worst rs_ready into the combiner's u_s0 clock-gate enable
+top-cts-3,working tree after 69920e5 (on top-place-12),cru_top,clock tree,-275.1,-21263,-65.1,,,,145 delay stages; 6714 hold buffers and RSZ-0064; worst hold ld_valid into u_ld_if/wr_valid[2] (clock 741.2 ps at FF)
+top-route-6,working tree after 69920e5 (on top-cts-2; spine 60 um),cru_top,global route,,,,281,,,overflow M2 31 M4 117 M6 126 after ten extra congestion passes; spine 60 um rejected (runs/top_backend.rst)
+top-route-7,working tree after 69920e5 (on top-cts-3; spine 80 um),cru_top,global route and repair,-288.8,-7681,-95.8,0,,,whole stage 4.5 min at 4 threads; hold TNS -1.4 ns (runs/top_backend.rst)

@@ -110,3 +110,129 @@ session. The detailed router writes no database before it ends, so the top has n
 database, GDS or sign-off run yet. The next route needs less overflow first. What would cut the overflow: a lower placement density in the
 spine centre (the combiner, tail unit and challenge interface are packed there), or a wider
 spine, which the floorplan fixes at 60 um.
+
+Spine congestion: cause and fix (top-place-8 to top-place-12)
+-------------------------------------------------------------
+
+The congestion report of top-route-5 puts 8,917 of its 8,972 listed units of overflow on
+horizontal edges, and binned by 25 um they lie at x 200 to 300 um across the whole spine
+height, with a second patch at the south die edge (x 200 to 325, y 0 to 50). Placement there is
+not dense (under 50% of the cells' area in any 25 um bin of the spine), so the overflow is
+traffic, not packing, as top-place-7 also showed.
+
+scripts/spine_cuts.tcl and spine_cuts.py count, for vertical cut lines along the spine, the nets
+that have pins on both sides of the line and a pin in the spine within 60 um of it (a lower bound
+on the wires that cross). On top-cts-1's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut (um from the west edge)
+     - 100
+     - 150
+     - 200
+     - 225
+     - 250
+     - 300
+     - 350
+     - 400
+   * - nets crossing
+     - 711
+     - 1,442
+     - 1,864
+     - 1,865
+     - 1,778
+     - 1,337
+     - 877
+     - 175
+
+The cut at 200 to 250 um is nearly twice the plan's estimate (about 1,000 wires, section Block
+of the specification), because the tail unit and the combiner, placed across x 137 to 381 um,
+add 250 to 350 of their own nets to every cut. The spine's 60 um give 1,248 M4 and 936 M6
+tracks, 1,638 after the global router's 0.25 derating. The descriptor macros stood at x 210 to
+253 um, in the busiest cut, and each macro blocks M1 to M4, so across their 21.6 um only M6 ran
+horizontally: the gcells with overflow and a capacity of 6 (1,574 of them) are those over the
+macros. The south patch is a different cause: the port buffers of the south pins over the
+partitions (AHB, scan, BIST) were placed in the south channel, at y 1 to 12 um, so the nets from
+the pins ran sideways at the die edge over the partition, where the top has no horizontal layer
+(for example ``ahb_haddr[5]``: pin at x 233.7 um, buffer at x 264.9 um).
+
+Five placements from the same netlist, floorplan.tcl and place.tcl with the tie-fanout repair
+after buffer removal, each to the placement stage's global route (4 threads, 12 to 15 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow (M2 / M4 / M6)
+     - setup at placement, at global route (ps)
+   * - top-place-5 (before)
+     - memories at the spine centre, spine 60 um
+     - 4,366 (499 / 1,197 / 2,630)
+     - -141.3, -310.7
+   * - top-place-8
+     - descriptor pair centred at x 95 um, gathered-table pair at x 430 um, where the cuts carry
+       711 and 175 nets
+     - 1,272 (45 / 8 / 1,219), all at the south die edge
+     - -169.4, -170.7
+   * - top-place-9
+     - spine 80 um, memories at the centre
+     - 1,240 (62 / 2 / 1,176), all at the south die edge
+     - -139.9, -148.1
+   * - top-place-10
+     - both
+     - 1,260 (21 / 10 / 1,229), all at the south die edge
+     - -210.8, -157.3
+   * - top-place-11
+     - top-place-8 and the south port chains moved to the spine's south edge
+     - 48 (3 / 11 / 33)
+     - -169.4, -186.7
+   * - top-place-12
+     - top-place-10 and the same move
+     - 0
+     - -210.8, -168.4
+
+Moving the memories out of the busiest cut and widening the spine each clear the spine centre at
+the placement stage, and the port move clears the die edge. The clock tree then adds its nets
+(145 to 172 delay stages), and the two candidates were taken through the tree and the route
+stage's global route (4 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - spine
+     - setup and hold after the tree (ps)
+     - global route overflow (M2 / M4 / M6)
+     - setup and hold at global route, after sizing (ps)
+   * - top-cts-1, top-route-5 (before)
+     - 60 um, memories at the centre
+     - -277.8, +9.7
+     - 9,021 (1,581 / 2,960 / 4,392)
+     - -346.5, -109.2
+   * - top-cts-2, top-route-6
+     - 60 um (top-place-11)
+     - -251.2, +9.9
+     - 281 (31 / 117 / 126), ten extra congestion passes
+     - not read; the stage was left running beside the detailed route below
+   * - top-cts-3, top-route-7
+     - 80 um (top-place-12)
+     - -275.1, -65.1 (6,714 hold buffers, RSZ-0064)
+     - 0, in 4.5 minutes for the whole stage
+     - -288.8, -95.8 (TNS -1.4 ns)
+
+The measured cut of about 1,850 nets at x 200 to 225 um stays with either spine (1,854 on
+top-cts-3's database, with no macro in it). A 60 um spine gives it 1,638 tracks after derating
+and an 80 um spine 2,184, which is why only the wider spine routes globally without overflow
+once the tree is in. The spine is therefore 80 um (TOP_SPINE in flow/cru_top/top.mk), and the
+memory pairs stand at x 95 and 430 um (TOP_DESC_X, TOP_GATHER_X). The block grows from 536.856 x
+584.820 um to 536.856 x 604.800 um.
+
+The worst setup path is unchanged in kind: ``rs_ready`` from the north pin (263.9 ps of wire
+over the partition at the placement estimate, top-cts-3) through an AND3 into the enable of the
+combiner's ``u_s0`` clock gate, whose clock pin is at 760.6 ps against the ports' reference of
+971.2 ps. The
+worst hold misses after the tree are input ports into top registers that the tree delays to meet
+the partitions' insertion (``ld_valid`` into ``u_ld_if/wr_valid[2]``, clock at 741.2 ps at FF
+against the ports' 523.6 ps). Neither is repaired here.

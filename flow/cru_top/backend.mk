@@ -19,7 +19,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/route.stamp
 # Detailed route in a session of its own, restarted from the saved global route
 $(eval $(call stamp,$(TOP)/droute.stamp,$(TOP)/5_1_grt.odb $(TOP_FLOW)/droute.tcl,$(TOP_SETTINGS)))
 $(TOP)/5_route.odb: $(TOP)/droute.stamp
-	$(call TOP_RUN,droute)
+	$(call TOP_RUN,droute,$(TOP_DROUTE_THREADS))
 
 # The ECO on extracted parasitics runs only with TOP_ECO = 1, as at the partition; by default the
 # final stage takes the routed database.

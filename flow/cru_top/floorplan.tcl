@@ -64,10 +64,10 @@ set spine_top [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMin]]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set die_middle [expr {$die_width / 2}]
 
-# Top memories at the middle of the spine, descriptor pair west of the channel and gathered
-# table pair east of it. Each pair faces across a 10 um gap, lo mirrored with its pins east and
-# hi upright with its pins west, so their pin logic shares the gap. Their y is a multiple of
-# 2.16 um, which keeps them on the rows and their M4 pins on tracks.
+# Top memories in two pairs: the descriptor pair and the gathered-table pair, each centred at
+# TOP_DESC_X and TOP_GATHER_X (um from the west edge). Each pair faces across a 10 um gap, lo
+# mirrored with its pins east and hi upright with its pins west, so their pin logic shares the
+# gap. Their y is a multiple of 2.16 um, which keeps them on the rows and their M4 pins on tracks.
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
@@ -79,13 +79,14 @@ set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
 set memory_height [ord::dbu_to_microns [$memory_master getHeight]]
 set pair_gap 10.0
 set pair_width [expr {2 * $memory_width + $pair_gap}]
-set middle_gap 30.0
+set desc_left [expr {$::env(TOP_DESC_X) - $pair_width / 2}]
+set gather_left [expr {$::env(TOP_GATHER_X) - $pair_width / 2}]
 set memory_y [expr {round(($spine_middle - $memory_height / 2) / 2.16) * 2.16}]
 foreach {wrapper x orientation} [list \
-    u_desc_lo [expr {$die_middle - $middle_gap / 2 - $pair_width}] MY \
-    u_desc_hi [expr {$die_middle - $middle_gap / 2 - $memory_width}] R0 \
-    u_gather_lo [expr {$die_middle + $middle_gap / 2}] MY \
-    u_gather_hi [expr {$die_middle + $middle_gap / 2 + $memory_width + $pair_gap}] R0] {
+    u_desc_lo $desc_left MY \
+    u_desc_hi [expr {$desc_left + $memory_width + $pair_gap}] R0 \
+    u_gather_lo $gather_left MY \
+    u_gather_hi [expr {$gather_left + $memory_width + $pair_gap}] R0] {
   set name [lsearch -inline -glob $memories "*${wrapper}*"]
   if {$name eq ""} {
     utl::error FLW 1 "no fakeram7_128x64 under $wrapper"

@@ -140,16 +140,26 @@ spread_pins {core_clk fab_clk core_rst_n fab_rst_n test_mode scan_en mbist_en} b
 # a density of 0.5.
 remove_buffers
 buffer_ports -inputs -outputs
+# Removing synthesis' buffers joins the loads of a buffered constant onto one tie cell again (a
+# tie net of 532 loads in the tail unit's adder, 11.1 ns of slew, at top-route-5), so each tie
+# load gets its own tie cell once more.
+set primary_vt [string map {VT ""} [lindex $::env(FLOW_VT) 0]]
+repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_$primary_vt/L] 0]
+repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_$primary_vt/H] 0]
 global_placement -timing_driven -routability_driven -density 0.50
 
-# North port registers. The placer keeps the round-sum and challenge registers near the combiner
+# North and south port registers. The placer keeps the round-sum and challenge registers near the combiner
 # and the challenge fan-out, up to 90 um from their pins, and the rest of a 265 um run over a
 # partition on M7 then missed the 420 ps left by the port budget. Each port buffer, the single-fanout
 # buffers and inverters behind it and the flop at their end are moved to the spine's north edge
 # below the pin, and legalization takes them from there. The move runs again after repair for
 # the cells of these chains outside the spine: repair's wire buffers on the challenge inputs
 # otherwise land in the channel, from where the nets run sideways along the die edge and over
-# the partition, where no layer runs across. Buffers that repair put in the spine stay.
+# the partition, where no layer runs across. Buffers that repair put in the spine stay. The south
+# pins over the partitions (AHB, scan and BIST) get the same move to the spine's south edge: left
+# where the placer put them, their port buffers sat in the south channel, and the nets from the
+# pins ran sideways over the partition at the die edge (about 1,000 units of M6 overflow at
+# global route, top-place-8). The pins in the channel itself (clocks, resets, test enables) stay.
 proc port_chain {bterm} {
   set chain {}
   set net [$bterm getNet]
@@ -184,24 +194,37 @@ proc stack_port_chains {outside_only} {
   set spine_high [ord::microns_to_dbu $::spine_top]
   set die [$block getDieArea]
   set north_edge [ord::microns_to_dbu [expr {$::spine_top - 1.5}]]
+  set south_edge [ord::microns_to_dbu [expr {$::spine_bottom + 0.5}]]
+  set channel_west [[[$block findInst u_part2] getBBox] xMax]
+  set channel_east [[[$block findInst u_part3] getBBox] xMin]
   set row_step [ord::microns_to_dbu 1.08]
-  set moved 0
+  set moved [dict create north 0 south 0]
   foreach bterm [$block getBTerms] {
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    if {[$pin_box yMax] < [$die yMax]} continue
-    set y $north_edge
+    if {[$pin_box yMax] >= [$die yMax]} {
+      set edge north
+      set y $north_edge
+      set step [expr {-$row_step}]
+    } elseif {[$pin_box yMin] <= [$die yMin] && ($x < $channel_west || $x > $channel_east)} {
+      set edge south
+      set y $south_edge
+      set step $row_step
+    } else {
+      continue
+    }
     foreach inst [port_chain $bterm] {
       if {$outside_only} {
         set inst_y [lindex [$inst getLocation] 1]
         if {$inst_y >= $spine_low && $inst_y < $spine_high} continue
       }
       $inst setLocation $x $y
-      set y [expr {$y - $row_step}]
-      incr moved
+      set y [expr {$y + $step}]
+      dict incr moved $edge
     }
   }
-  puts "north ports: $moved port buffers, inverters and registers moved to the spine edge"
+  puts "ports: [dict get $moved north] north and [dict get $moved south] south port buffers,\
+    inverters and registers moved to the spine edge"
 }
 stack_port_chains 0
 

@@ -10,13 +10,20 @@ TOP_RTL := $(filter-out rtl/cru_part.sv,$(sort $(wildcard rtl/*.sv))) tb/fakeram
 TOP_ORFS := $(abspath $(TOP))/orfs
 TOP_THREADS := 4
 # Height of the spine between the partition rows (um)
-TOP_SPINE ?= 60
+TOP_SPINE ?= 80
+# Centres of the descriptor and gathered-table memory pairs along the spine (um from the west
+# edge), where the spine's horizontal traffic is lightest (runs/top_backend.rst, top-place-8)
+TOP_DESC_X ?= 95
+TOP_GATHER_X ?= 430
+# The detailed router alone runs wider; its result repeats at this fixed count
+TOP_DROUTE_THREADS := 11
 PART_VIEWS := $(PART)/views
 TOP_RUN = TOP_DIR=$(TOP) TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) TOP_SPINE=$(TOP_SPINE) \
-  $(call TIME,$(TOP)/logs/$(1).time) \
-  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP)/logs/$(1).log $(TOP_FLOW)/$(1).tcl
+  TOP_DESC_X=$(TOP_DESC_X) TOP_GATHER_X=$(TOP_GATHER_X) $(call TIME,$(TOP)/logs/$(1).time) \
+  $(OPENROAD) -no_init -exit -threads $(if $(2),$(2),$(TOP_THREADS)) -log $(TOP)/logs/$(1).log \
+  $(TOP_FLOW)/$(1).tcl
 TOP_SYNTH_SETTINGS := $(ASAP7_USE_VT) $(DONT_USE_CELLS) $(shell $(YOSYS) -V 2>/dev/null)
-TOP_SETTINGS := $(TOP_THREADS) $(TOP_SPINE) $(FLOW_VT) $(DONT_USE_CELLS) \
+TOP_SETTINGS := $(TOP_THREADS) $(TOP_DROUTE_THREADS) $(TOP_SPINE) $(TOP_DESC_X) $(TOP_GATHER_X) $(FLOW_VT) $(DONT_USE_CELLS) \
   $(shell $(OPENROAD) -version 2>/dev/null)
 TOP_VIEWS := $(PART_VIEWS)/cru_part.lef $(PART_VIEWS)/cru_part_slow.lib $(PART_VIEWS)/cru_part_fast.lib
 
