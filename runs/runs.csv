@@ -38,3 +38,4 @@ top-cts-2,working tree after 69920e5 (on top-place-11),cru_top,clock tree,-251.2
 top-cts-3,working tree after 69920e5 (on top-place-12),cru_top,clock tree,-275.1,-21263,-65.1,,,,145 delay stages; 6714 hold buffers and RSZ-0064; worst hold ld_valid into u_ld_if/wr_valid[2] (clock 741.2 ps at FF)
 top-route-6,working tree after 69920e5 (on top-cts-2; spine 60 um),cru_top,global route,,,,281,,,overflow M2 31 M4 117 M6 126 after ten extra congestion passes; spine 60 um rejected (runs/top_backend.rst)
 top-route-7,working tree after 69920e5 (on top-cts-3; spine 80 um),cru_top,global route and repair,-288.8,-7681,-95.8,0,,,whole stage 4.5 min at 4 threads; hold TNS -1.4 ns (runs/top_backend.rst)
+top-droute-2,a405cc3 droute.tcl on top-route-7,cru_top,detailed route,,,,,0 router violations after 7 passes,,17240 2491 1656 35 2 2 0 violations; 68.7 min at 11 threads; 18.9 GB peak (runs/top_backend.rst)

@@ -236,3 +236,54 @@ combiner's ``u_s0`` clock gate, whose clock pin is at 760.6 ps against the ports
 worst hold misses after the tree are input ports into top registers that the tree delays to meet
 the partitions' insertion (``ld_valid`` into ``u_ld_if/wr_valid[2]``, clock at 741.2 ps at FF
 against the ports' 523.6 ps). Neither is repaired here.
+
+Detailed route (top-droute-2)
+-----------------------------
+
+droute.tcl on top-route-7's global route, 11 threads (TOP_DROUTE_THREADS), 68.7 minutes and
+18.9 GB peak. It ended clean, where top-droute-1 on the congested global route had 1,368
+violations left after thirteen passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - top-droute-2, violations (minutes)
+     - top-droute-1
+   * - first
+     - 17,240 (26.9)
+     - 35,879
+   * - second
+     - 2,491 (25.8)
+     - 9,487
+   * - third
+     - 1,656 (7.7)
+     - 7,272
+   * - fourth
+     - 35 (3.7)
+     - 2,696
+   * - fifth to seventh
+     - 2, 2, 0
+     - 2,369, 2,255, 2,163
+
+Final stage and GDS
+-------------------
+
+final.tcl wrote the database, DEF, netlist and the top's SPEF in 80 s, and the flow's KLayout
+merge the GDS with the partitions' layout in 75 s. The first sign-off run on them (top-signoff-1,
+stopped after 44 minutes) passed lock, size, design, bench, coverage, mutants, grid, placement
+and LVS (metal traced), but every reader of the final netlist stopped at once::
+
+    ERROR: Cannot add cell `\clk_delay_0' because a signal with the same name was already created
+
+cts.tcl names each delay stage's output net after the stage, and Verilog does not allow a wire and
+an instance of one name in a module. final.tcl now gives such nets a suffix (188 nets, the delay
+stages and the trunk's cells), which changes no geometry; the final stage and the GDS were rerun
+from the same routed database, and the run was restarted whole on them (top-signoff-2).
+
+The same run showed the top's gate simulations of the synthesized netlist stopping at 2 ns in
+every test on the partition's RTL assertion that the multiplier is ready for every prepared slot.
+The partition's reset register samples the top's ``part_rst_n``, which is reset synchronously,
+so in the first two cycles from a random or all-ones start both can read 1 beside random slot
+and ready bits. The RTL bench starts from zero and passes. The assertion needs a guard for the
+cycles before the first reset, an RTL change after the freeze that has not been made.

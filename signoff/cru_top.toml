@@ -56,6 +56,48 @@ output_ns = [0.0, 0.6]
 name = ["mbist_done", "mbist_fail"]
 output_ns = [0.0, 0.5]
 
+# Crossings between the core and fabric clocks (interface specification, Registers and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ctrl_enable", "u_ahb_regs.ctrl_tag", "u_job_seq.end_toggle", "u_job_seq.jobs_gray", "u_job_seq.last_errors", "u_job_seq.stale_flag", "u_mbist_ctrl.mbist_done", "u_mbist_ctrl.mbist_fail", "u_fab_reset.stage[1]"]
+reason = "two-stage synchronizers (cdc_sync): CTRL.TAG is quasi-static, settled one core cycle before ENABLE; JOBS crosses as a Gray count and the job end as a toggle; each STATUS flag and the fabric side's reset state have their own stage"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.top_fail", "u_part*.mbist_fail"]
+to = ["u_ahb_regs.bist_fail"]
+reason = "the BIST fail bits are sticky and final once MBIST_DONE is 1, and BIST_FAIL loads only while the synchronized MBIST_DONE is 1"
+
+[[crossing]]
+scheme = "other"
+from = ["u_job_seq.state"]
+to = ["u_ahb_regs.u_status_sync.meta"]
+reason = "STATUS.BUSY and LOADED are decoded from the sequencer's state register ahead of their synchronizers, so a decode glitch at a state change can reach STATUS for one fabric cycle; a register after the decode would remove it (a listed weakness, not mended after the RTL freeze)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+reason = "asserted asynchronously, released through reset_sync's two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.stage"]
+reason = "asserted asynchronously, released through reset_sync's two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_ahb_regs.tainted"]
+reason = "the transfer tracking samples the fab_rst_n pin itself, to judge whether a transfer met the reset (interface specification, Resets); the flop can go metastable when the pin moves at the edge, and its value is first used at the end of the synchronizers' refill, four fabric cycles later"
+
+# AHB inputs that the slave never reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a transfer starts on HTRANS[1] alone, since the slave treats SEQ and NONSEQ alike, and CTRL and IRQ hold only bits 0, 1 and 7:4 of the write data, the rest of each word being ignored on write and read as 0 (interface specification, Registers)"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/fakeram7_128x64.sv"]
