@@ -63,8 +63,9 @@ the plan and the testbench run or sign-off check that now covers it.
      - serious
      - ``clk_en`` includes ``mbist_en``, and the SRAM wrappers' gates open for BIST.
      - ``+test=mbist`` on the RTL, and in gate simulation of the routed partition's final netlist
-       within the top's RTL (sign-off gatesim, 69378ef and part-signoff-2); the top's final netlist is not
-       built yet (its detailed route, top-droute-1, was stopped at 1,368 violations)
+       within the top's RTL (sign-off gatesim, 69378ef and part-signoff-2). In the top's own gate
+       simulation (top-signoff-2) every run, ``+test=mbist`` too, stops at 2 ns on a partition
+       assertion sampled before the first reset, so BIST is not yet seen in the top's final netlist
    * - 9
      - With ``scan_en`` at 1 in the flow's constraints the clock gates pass no edge in OpenSTA, so
        shift hold is never repaired, although sign-off times it.
@@ -101,8 +102,10 @@ the plan and the testbench run or sign-off check that now covers it.
        in the top grid, whose M8 and M9 straps then went from one pair every 50 um to one every
        10 um. Rerun on the placed top-place-4 it read 1.80% (top 10.9 mV, partition 1.7 mV). The
        top's own drop of about 11 mV at 1.25 x power is near its 1.1% share at 1.0 x, and sign-off
-       IR passes on the routed partition alone (part-signoff-1, part-signoff-2) and is not run at the
-       top yet
+       IR passes on the routed partition alone (part-signoff-1, part-signoff-2). On the routed
+       levels at 1.25 x virus power the clock-cell sum reads 2.206% (``make ir-clock-cells`` on
+       top-signoff-2's power tables: 2.2 mV in a partition leaf buffer and 13.2 mV of the top grid
+       on VSS), over the 2% limit; sign-off IR at the top is in top-signoff-2
    * - 14
      - ``clk_en`` registered inside the partition could never reopen the gate behind it, and
        ahead of the partition's tree it would be clocked 150 to 300 ps early and fail the port
@@ -151,7 +154,7 @@ A second reading of the fixed plan found four more cases.
      - moderate
      - Each partition's measured virus power is applied at its M6 pins (integration notes,
        section Power, and design specification, section Power grid and IR drop).
-     - open (physical, after routing). Sign-off IR at the top with these loads, not run yet
+     - sign-off IR of cru_top (top-signoff-2); the own clock-cell sum applies the partitions' loads
    * - 20
      - The port delays have no stated clock reference.
      - moderate

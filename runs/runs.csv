@@ -39,3 +39,7 @@ top-cts-3,working tree after 69920e5 (on top-place-12),cru_top,clock tree,-275.1
 top-route-6,working tree after 69920e5 (on top-cts-2; spine 60 um),cru_top,global route,,,,281,,,overflow M2 31 M4 117 M6 126 after ten extra congestion passes; spine 60 um rejected (runs/top_backend.rst)
 top-route-7,working tree after 69920e5 (on top-cts-3; spine 80 um),cru_top,global route and repair,-288.8,-7681,-95.8,0,,,whole stage 4.5 min at 4 threads; hold TNS -1.4 ns (runs/top_backend.rst)
 top-droute-2,a405cc3 droute.tcl on top-route-7,cru_top,detailed route,,,,,0 router violations after 7 passes,,17240 2491 1656 35 2 2 0 violations; 68.7 min at 11 threads; 18.9 GB peak (runs/top_backend.rst)
+top-signoff-1,working tree after a405cc3 (top-droute-2 layout; final stage before the net rename),cru_top,whole signoff run (stopped after 44 min),,,,,,,every netlist reader stopped at clk_delay_0 (a wire and an instance of one name); gatesim stopped on a partition assertion at 2 ns; grid placement lvs passed; stopped and restarted on the renamed netlist
+top-signoff-2,86a9c99 final stage on the top-droute-2 layout,cru_top,whole signoff run with --record,-579.6,-16870,-123.6,,0 judged DRC markers (659 windows),7223.7 cells,SIGNOFF FAIL: 21 passed; failed structure crossings ir drc (stale pending row); open gatesim slack clocks electrical levels; 2 h 7 min at -j 14; 20.6 GB peak (runs/top_backend.rst)
+top-logic-1,86a9c99 signoff/cru_top.toml (crossings and unread inputs listed),cru_top,signoff --only crossings structure,,,,,,,both pass on the top-droute-2 layout; other-scheme entries taken on their reasons
+top-own-1,86a9c99 own checks on top-signoff-2 outputs,both,make scan-shift-sim-top four-state-sim-top slvt-share flat-timing clock-skew ir-clock-cells idle-power,-637.6,,-120.8,,,,scan shift 20 chains pass; four-state pass; SLVT 1.0% pass; idle 3.95% pass; flat timing fail; flat skew 843 ps fail; IR at clock cells 2.206% fail

@@ -287,3 +287,67 @@ The partition's reset register samples the top's ``part_rst_n``, which is reset 
 so in the first two cycles from a random or all-ones start both can read 1 beside random slot
 and ready bits. The RTL bench starts from zero and passes. The assertion needs a guard for the
 cycles before the first reset, an RTL change after the freeze that has not been made.
+
+Sign-off (top-signoff-2)
+------------------------
+
+The whole run, every mode at the slow, typical and fast corners, took 2 h 7 min at -j 14, 20.6 GB peak (DRC over
+659 windows and the routing check most of it), and ended SIGNOFF FAIL. Its items, with the partition's part-signoff-2 beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, size, design, equiv, bench, coverage, rtl, mutants, power, placement, parasitics,
+       corners, grid, LVS (metal traced to the cells' pins and the partitions' pins), macros, routing, sdc,
+       constrained, exceptions, faults, goals
+   * - open (listed in signoff/pending)
+     - slack, electrical, gatesim, clocks (port register skew 193.6 ps against 50 ps, three clock
+       pins at 62.9 ps against 60 ps at TT), levels (the partition is open)
+   * - fail
+     - structure (27 unread AHB inputs with no [[allow]] entry), crossings (no [[crossing]] entry
+       at the top), IR (VDD 1.71% and VSS 1.81% against 1.1%), DRC (clean on the 659 windows judged,
+       but a pending row was left for it, which the check rejects as stale)
+
+Worst setup at SS in func is -579.6 ps, from ``scan_in[1]`` to the partition's own scan input,
+where the top's func budget for the scan ports and the partition's input budget add up; then
+the challenge inputs (-425.8 ps on ``ch_data[12]``) and the AHB read data (-417.9 ps on
+``ahb_hrdata[22]``). Hold misses at FF at 575 endpoints by up to 123.6 ps, on ``ld_last`` and the
+sequencer's ``feed_valid`` into ``u_ld_if/wr_valid``, whose clock the tree delays to the
+partitions' insertion. Slew is over at 797 pins, worst 3.05 ns on a constant 1 that synthesis left
+as an INVx3 on a TIELO cell, driving 277 pins in the tail unit's final adder.
+
+The crossing and structure entries were then written into signoff/cru_top.toml, and
+``signoff run --only crossings,structure`` on the same layout passes both (top-logic-1); the
+``other`` entries are taken on their reasons and not verified.
+
+Own checks on the run's netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, 20 top chains with the partitions' chains
+     - pass (4,260 bits on the fabric chain, 259 s)
+   * - four-state start
+     - pass, 12 control outputs of cru_top known after reset
+   * - SLVT share
+     - pass, 1.0% of the flat netlists
+   * - flat timing, both levels, SS and FF, three modes
+     - fail: func SS setup -637.6 ps (scan_in[1] into the partition), FF hold -120.8 ps at 5,061
+       endpoints
+   * - flat clock skew
+     - fail: registers 771.1 to 1,142.9 ps at SS; 843.4 ps between the top's clk_en register and
+       the entry gate of ``u_part1``
+   * - IR at clock-tree cells, 1.25 x virus power
+     - fail: 2.206% on VSS at a partition leaf buffer (2.2 mV own, 13.2 mV of top grid)
+   * - idle power
+     - pass, 3.95% (3.480 mW idle against 88.209 mW with the workload's activity)
+
+One session trap: ``make`` of a top stamp in the cache pulled the partition's stages, whose
+stamps were stale, and rebuilt the partition's clock tree (byte-identical to part-cts-4) and its
+scan chain list, which then no longer matched the recorded partition's netlist; the list written
+with that netlist was put back before the scan shift check.

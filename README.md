@@ -6,36 +6,49 @@ rounds of sumcheck in the degree-4 extension of the Mersenne-31 field, to evalua
 point. It is built in ASAP7 for 1.0 GHz at the slow corner as four copies of one hardened partition
 (`cru_part`, sixteen 64x256 SRAMs each) around a spine of top logic (`cru_top`, four 128x64 SRAMs).
 
-The design is **not signed off**. The RTL and the bench are done, the partition is routed to a
-GDS that has had whole sign-off runs (part-signoff-1, and part-signoff-2 recorded in
-runs/signoff.csv), and the top is globally routed, its detailed route not yet clean. The
-partition still misses setup, hold, slew and one clock slew limit, mostly because its clock
-groups, balanced on the placement estimate, spread once routed; the top has no routed database,
-GDS or sign-off run yet (see Open items). The RTL is frozen (doc/plan.rst, RTL freeze).
+The design is **not signed off**. The RTL and the bench are done. The partition is routed to a
+GDS with two whole sign-off runs (part-signoff-1, part-signoff-2). The top is routed clean,
+written to a GDS with the partitions merged in, and has had its first whole sign-off run in every
+mode (top-signoff-2, SIGNOFF FAIL: 21 checks pass, among them LVS, routing, grid, equivalence and
+power, and DRC judged no marker in its 659 windows but failed on a pending row left for it), whose
+figures are in runs/signoff.csv. Both levels still miss setup, hold, slew and
+their clock limits, and the top also misses its IR share and its gate simulations. The run's
+crossing and structure failures are now covered in the configuration but no whole run has
+rechecked them (see Open items). A whole `make signoff` from a clean checkout has not been run;
+the top's sign-off run alone took 2 h 7 min at -j 14 with a 20.6 GB peak. The RTL is
+frozen (doc/plan.rst, RTL freeze).
 
 ![Placed partition: sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
 
+![Placed top (top-place-12): four partition abstracts around the 80 um spine, the logic at its centre and the memory pairs towards its ends, under the M7 to M9 grid](runs/cru_top_place.png)
+
 ## Targets and measured results
 
-Figures are from the runs named (runs/runs.csv, which gives each run's commit); the partition's
-sign-off figures are from part-signoff-2 on commit 16b6c36.
-Figures marked placed come from the project's own scripts on placed databases, before the top had
-a clock tree, and are development figures, not sign-off.
+Figures are from the runs named (runs/runs.csv, which gives each run's commit). The partition's
+sign-off figures are from part-signoff-2 on commit 16b6c36 (layout part-route-1b). The top's are
+from top-signoff-2 on the layout of top-droute-2 (flow of commit a405cc3, final stage of 86a9c99),
+and the own scripts' top figures from the same run's netlists and parasitics.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | job cycles, eight claims | 17,000 | 16,653 (2.0% margin) | bench `+test=workload`, signoff bench at both levels | met |
 | partition placed at 1.0 GHz, SS | WNS >= -50 ps | +49.4 ps, TNS 0 | part-place-3 | met |
-| top placed at 1.0 GHz, SS | WNS >= -50 ps | best -56.0 ps at the placement estimate (top-place-4); with the router's layer range fixed, -141.3 ps at the placement estimate and -310.7 ps at global route, 4,366 overflow | top-place-4, top-place-5 | open: the 265 um north port runs over the partitions (runs/top_placement.rst) |
-| setup and hold in every mode, routed | no negative slack | partition: setup -91.7 ps (SS), hold -47.5 ps (FF); top at global route: setup -346.5 ps, hold -109.2 ps | part-signoff-2, top-route-5 | open |
-| slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 1,200 data pins over, worst 1.29 ns; 3 clock pins at 68.4 ps | part-signoff-2 | open |
-| partition layout checks | signoff | equivalence, RTL, crossings, placement, macros, grid, routing, DRC, LVS (metal traced), IR, power pass | part-signoff-2 | met at the partition |
-| partition gate simulation | all runs, four starts | 22 of 22 on the synthesized and final netlists | part-signoff-2 | met |
-| SLVT share | at most 28% of instances | placed: 0.0% partition, 3.7% top | part-place-3, top-place-3 | to be measured on the final databases |
-| clock skew across instances | 100 ps | partition alone: 100 ps (sign-off's figure), clock groups 621 to 685 ps at SS once routed; top tree 911 to 992 ps against the partitions' 935 ps | part-signoff-2, part-skew-probe, top-cts-1 | open |
-| static IR, rail / clock-tree cell | 3% / 2% at 1.25 x virus power | partition's own drop passes sign-off; placed, default activity: worst clock-tree cell 1.80% | part-signoff-1, top-place-4 | open until the top is routed |
-| idle standard-cell power | 15% of full load | placed, no tree: 2.31% | part-place-3, top-place-3 | open until the final netlists |
-| memory BIST on every macro | passes in final-netlist simulation | passes on the partition's final netlist (`+test=mbist`); top not routed | 69378ef | open at the top |
+| top placed at 1.0 GHz, SS | WNS >= -50 ps | best -56.0 ps at the placement estimate (top-place-4); on the committed floorplan -210.8 ps at the placement estimate and -168.4 ps at global route | top-place-4, top-place-12 | open: the north port runs over the partitions and the combiner's clock-gate enable (runs/top_placement.rst, runs/top_backend.rst) |
+| top routed | no overflow, no router violations | global route after the tree 0 overflow (9,021 before), detailed route 0 violations in seven passes | top-route-7, top-droute-2 | met |
+| setup and hold in every mode, routed | no negative slack | partition: setup -91.7 ps (SS), hold -47.5 ps (FF); top: setup -579.6 ps (SS, scan_in through to a partition in func; challenge inputs -425.8 ps), hold -123.6 ps (FF, 575 endpoints) | part-signoff-2, top-signoff-2 | open |
+| flat timing, both levels' netlists and SPEFs | no negative slack | func SS setup -637.6 ps, FF hold -120.8 ps (5,061 endpoints) | own `make flat-timing` on top-signoff-2's outputs | open |
+| slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 1,200 data pins over, worst 1.29 ns; top: 797 pins over at SS, worst 3.05 ns on a constant net in the tail unit's adder; 3 clock pins at 62.9 ps at TT | part-signoff-2, top-signoff-2 | open |
+| layout checks | signoff | partition: all pass; top: placement, macros, grid, routing, LVS (metal traced), power, corners, parasitics and DRC (659 of 3,294 windows, as drawn by the command) pass | part-signoff-2, top-signoff-2 | met at both levels; the top's DRC item failed only on a stale pending row |
+| gate simulation | all runs, four starts | partition 22 of 22; top 0 of 22: every run stops at 2 ns on a partition assertion sampled before the first reset | part-signoff-2, top-signoff-2 | open at the top |
+| scan shift through every chain | every bit | 20 chains of the top's final netlist with the partitions' (4,260 bits on the fabric chain) | own `make scan-shift-sim-top` | met |
+| no unknown control output after reset | four-state | 12 control outputs of cru_top known | own `make four-state-sim-top` | met |
+| SLVT share | at most 28% of instances | 1.0% of the flat final netlists | own `make slvt-share` | met |
+| port register skew (sign-off clocks) | 50 ps | top: 193.6 ps at SS (142 of 842 port registers over) | top-signoff-2 | open |
+| clock skew across instances | 100 ps | flat registers 771 to 1,143 ps at SS; 843 ps from the top's clk_en register to a partition's entry gate | own `make clock-skew` | open |
+| static IR, top's own drop | 1.1% | VDD 1.71%, VSS 1.81% (12.7 mV over u_part2) with bumps at 50 um | top-signoff-2 | open |
+| static IR at clock-tree cells | 2% at 1.25 x virus power | 2.206% (u_part2 leaf buffer, 2.2 mV own and 13.2 mV of top grid on VSS) | own `make ir-clock-cells` | open |
+| idle standard-cell power | 15% of full load | 3.95% (3.480 mW idle against 88.209 mW with the workload's activity, TT, macros out) | own `make idle-power` on the final databases | met |
+| memory BIST on every macro | passes in final-netlist simulation | passes on the partition's final netlist (`+test=mbist`); the top's gate simulation stops on the assertion above | part-signoff-2, top-signoff-2 | open at the top |
 | partition cells | estimate 26,000, ceiling 52,000 | 57,039 at MULTS = 3 | ORFS synthesis | over the estimate |
 | top cells (own) | estimate 15,000, ceiling 30,000 | 44,234, of which 41,052 without buffers and ties (tail unit's multiplier at MULTS = 1) | ORFS synthesis of top-place-4 | over the ceiling, under the size check's 45,000 |
 | coverage, lines and branches | 90% | pass at both levels | signoff coverage | met |
@@ -107,24 +120,40 @@ figure. In short:
 - Within the routed partition, sign-off's clock skew figure is 100 ps (part-signoff-2), at the
   100 ps limit that the project's flat skew script applies across instances; the group spread
   above is its cause, and no repair of data paths changes it.
-- The top misses its placement target. The global router blocked M7 over the partitions because
-  M7 was its top layer; with the range ended at M8 at no capacity (top-place-5) no vertical
-  overflow is left over the partitions, but the challenge inputs still miss by up to 310.7 ps at
-  global route, because some port nets are detoured and the 265 um run over a partition sits
-  inside the ports' 450 ps. A row strip at the north pins (top-place-6) could not hold the
-  round-sum port register, which also feeds the combiner (runs/top_placement.rst).
-- The top's clock tree is built on top-place-5 (top-cts-1). Its global route (top-route-5) ends
-  with 9,021 units of overflow, nearly all at the spine centre and in the south channel, and on
-  its parasitics setup misses by 346.5 ps on the challenge inputs after sizing and hold by
-  109.2 ps, mostly on scan inputs; hold is not repaired after global routing, since that repair
-  had not ended a pass in 40 minutes. The detailed route (top-droute-1, droute.tcl) was stopped after
-  thirteen passes at 1,368 violations, with each pass taking about 50 minutes, so the top has no
-  routed database, GDS or sign-off run yet (runs/top_backend.rst). The same parasitics show a
-  tie net of 532 loads in the tail unit's adder, joined again after floorplan.tcl split it.
-- The project's own scripts (scan shift, four-state simulation, flat timing, clock skew, SLVT
-  share, IR at clock-tree cells, idle power) are written, each with a bad-input test, and run by
-  `make signoff`. The scan shift and four-state simulations pass on the routed partition's final
-  netlist; the others need the routed top.
+- The recorded partition layout (part-route-1b) was built on part-cts-3. The committed cts.tcl
+  restitches the scan chains by clock group (part-cts-4), so a clean rebuild gives a partition with
+  other chain orders and fewer hold buffers, which has not been routed to the end yet
+  (part-route-2 was stopped). Its scan chain list must be the one written with its netlist.
+- The top's spine was widened to 80 um and its memory pairs moved to x 95 and 430 um, since the
+  busiest cut of the spine carries about 1,850 nets against 1,638 tracks of a 60 um spine after
+  derating; global routing after the tree then had no overflow (9,021 before) and the detailed
+  route ended clean in seven passes and 69 minutes (runs/top_backend.rst).
+- Top timing (top-signoff-2): setup misses by 579.6 ps at SS in func on scan_in through to a
+  partition's scan input (the scan ports' func budget and the partition's own budget together), by
+  425.8 ps on the challenge inputs after 264 ps of wire over a partition, and on rs_ready into the
+  enable of the combiner's clock gate, which is clocked about 210 ps before the ports' reference;
+  hold misses by up to 123.6 ps at FF (575 endpoints) on input ports and sequencer outputs into
+  top registers that the tree delays to the partitions' insertion. No ECO has been run at the top.
+  Flat timing across both levels (own script) reads -637.6 ps setup and -120.8 ps hold.
+- Top slew: 797 pins over 320 ps at SS, the worst (3.05 ns) on a constant 1 that synthesis left
+  as an INVx3 on a TIELO cell driving 277 pins in the tail unit's final adder
+  (u_tail_unit/u_adder/_2753_). Replacing such inverters by the opposite tie cell ahead of the tie
+  repair in place.tcl is the fix; it needs a new top placement and route.
+- Top gate simulation (0 of 22): every run stops at 2 ns on the partition's assertion that the
+  multiplier is ready for each prepared slot. The partition's reset register samples the top's
+  synchronously reset part_rst_n, so for two cycles from a random or all-ones start the assertion
+  sees random state. A guard for the cycles before the first reset is an RTL change after the
+  freeze and has not been made, so BIST and the other runs are not yet seen to pass in the top's
+  final netlist.
+- Top crossings and structure failed in top-signoff-2 (no [[crossing]] entries, 27 unread AHB
+  inputs); the configuration now lists them and `signoff run --only crossings,structure` passes
+  on the same layout (top-logic-1), but no whole run has rechecked them. The crossing list names a
+  weakness: STATUS.BUSY and LOADED are decoded from the sequencer's state ahead of their
+  synchronizers, so a decode glitch can reach STATUS for one fabric cycle.
+- Own checks on the routed levels: scan shift through all 20 top chains, the four-state start and
+  the SLVT share pass; flat clock skew (registers 771 to 1,143 ps at SS, and 843 ps between the
+  top's clk_en register and a partition's entry gate), IR at clock-tree cells (2.206% against 2%)
+  and flat timing fail, as listed in signoff/pending.
 - RTL freeze is declared at commit a7ee975 (doc/plan.rst, RTL freeze); coverage stays in CI.
 
 Known weaknesses of the bench. The bench now checks every job's cycle count and each round's
