@@ -50,7 +50,7 @@ and the own scripts' top figures from the same run's netlists and parasitics.
 | idle standard-cell power | 15% of full load | 3.95% (3.480 mW idle against 88.209 mW with the workload's activity, TT, macros out) | own `make idle-power` on the final databases | met |
 | memory BIST on every macro | passes in final-netlist simulation | passes on the partition's final netlist (`+test=mbist`); the top's gate simulation stops on the assertion above | part-signoff-2, top-signoff-2 | open at the top |
 | partition cells | estimate 26,000, ceiling 52,000 | 57,039 at MULTS = 3 | ORFS synthesis | over the estimate |
-| top cells (own) | estimate 15,000, ceiling 30,000 | 44,234, of which 41,052 without buffers and ties (tail unit's multiplier at MULTS = 1) | ORFS synthesis of top-place-4 | over the ceiling, under the size check's 45,000 |
+| top cells (own) | estimate 15,000, ceiling 30,000 | 44,226 in the synthesized netlist of top-signoff-2 (44,234 with 41,052 without buffers and ties at top-place-4; tail unit's multiplier at MULTS = 1) | ORFS synthesis, top-signoff-2 | over the ceiling, under the size check's 45,000 |
 | coverage, lines and branches | 90% | pass at both levels | signoff coverage | met |
 | mutants | 26 of 30, 14 of 20 | pass at both levels | signoff mutants | met, survivors listed below |
 
