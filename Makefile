@@ -83,19 +83,32 @@ $(eval $(call stamp,$(PART)/route.stamp,$(PART)/4_cts.odb $(PART_FLOW)/route.tcl
 $(PART)/5_route.odb: $(PART)/route.stamp
 	$(call PART_RUN,route)
 
-# The ECO on extracted parasitics is off unless PART_ECO = 1: its full reroute of the block did not
-# converge in the time that a run has (runs/part_backend.rst, part-eco-1), so the final stage then
-# takes the routed database as it is. The ECO's detailed route runs in a session of its own, whose
-# memory peak is the route's alone.
+# The ECO on extracted parasitics is off unless PART_ECO = 1: its first run rerouted the whole
+# block and did not converge in the time that a run has (runs/part_backend.rst, part-eco-1), so
+# the final stage takes the routed database as it is. It runs in three sessions, as at the top:
+# extraction to SPEF alone (eco_extract.tcl), the repairs (eco.tcl), and a detailed route that
+# keeps the untouched wires (eco_route.tcl), run again with the nets of pins that it reports
+# without access (DRT-1231) cleared, up to four times.
 PART_ECO ?= 0
 ifeq ($(PART_ECO),1)
-$(eval $(call stamp,$(PART)/eco.stamp,$(PART)/5_route.odb $(PART_FLOW)/eco.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
+$(eval $(call stamp,$(PART)/eco_extract.stamp,$(PART)/5_route.odb $(PART_FLOW)/eco_extract.tcl,$(PART_SETTINGS)))
+$(PART)/5_route.spef: $(PART)/eco_extract.stamp
+	$(call PART_RUN,eco_extract)
+
+$(eval $(call stamp,$(PART)/eco.stamp,$(PART)/5_route.odb $(PART)/5_route.spef $(PART_FLOW)/eco.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
 $(PART)/5_3_eco_grt.odb: $(PART)/eco.stamp
 	$(call PART_RUN,eco)
 
 $(eval $(call stamp,$(PART)/eco_route.stamp,$(PART)/5_3_eco_grt.odb $(PART_FLOW)/eco_route.tcl,$(PART_SETTINGS)))
 $(PART)/5_3_eco.odb: $(PART)/eco_route.stamp
-	$(call PART_RUN,eco_route)
+	rm -f $(PART)/eco_clear_pins.txt
+	for attempt in 1 2 3 4; do \
+	  if ECO_CLEAR_PINS=$(abspath $(PART))/eco_clear_pins.txt $(call PART_RUN,eco_route); then exit 0; fi; \
+	  cp $(PART)/logs/eco_route.log $(PART)/logs/eco_route.$$attempt.log; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(PART)/logs/eco_route.log | sed 's/.*Pin //'); \
+	  if [ -z "$$pins" ]; then exit 1; fi; \
+	  echo "$$pins" >> $(PART)/eco_clear_pins.txt; \
+	done; exit 1
 else
 $(PART)/5_3_eco.odb: $(PART)/5_route.odb
 	cp $< $@

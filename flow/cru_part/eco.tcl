@@ -1,5 +1,6 @@
-# cru_part ECO on the routed database, first half: slew, setup and hold repaired on extracted
-# parasitics, and the changed nets globally routed. eco_route.tcl routes them in a session of its own.
+# cru_part ECO on the routed database, second step: slew, setup and hold repaired on the parasitics
+# that eco_extract.tcl extracted, and the changed nets globally routed. eco_route.tcl routes them in
+# a session of its own.
 
 set part_dir $::env(PART_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -12,12 +13,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 set block [ord::get_db_block]
 
-# Routed timing before the changes. Extracted parasitics go to STA through a SPEF read for each
-# corner. Taken straight from the extractor, the same parasitics gave +36.6 ps of setup slack and
-# -159.1 ps of hold, against -91.7 and -47.5 ps from the SPEF, which sign-off matches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $part_dir/5_route.spef
+# Routed timing before the changes, on the parasitics that eco_extract.tcl wrote in a session of
+# its own (extraction in this session would damage the wires that the ECO keeps). Taken straight
+# from the extractor, the same parasitics gave +36.6 ps of setup slack and -159.1 ps of hold,
+# against -91.7 and -47.5 ps from the SPEF, which sign-off matches.
 foreach corner {slow fast} {
   read_spef -corner $corner $part_dir/5_route.spef
 }
@@ -26,12 +25,13 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Pins and places of every signal net, to find the nets whose wires must go
+# Pins, places and masters of every signal net, to find the nets whose wires must go (a resized
+# cell's pins have other shapes)
 proc net_shape {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
   }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]

@@ -21,20 +21,34 @@ $(eval $(call stamp,$(TOP)/droute.stamp,$(TOP)/5_1_grt.odb $(TOP_FLOW)/droute.tc
 $(TOP)/5_route.odb: $(TOP)/droute.stamp
 	$(call TOP_RUN,droute,$(TOP_DROUTE_THREADS))
 
-# ECO on the routed database: slew, setup and hold repaired on extracted parasitics and tie
-# inverters folded (eco.tcl), then every signal net routed again from its guides (eco_route.tcl).
-# It runs only with TOP_ECO = 1. Its first run left 25 shorts on port nets that slew repair had
-# buffered in a channel (runs/top_backend.rst, top-eco-2), so by default the final stage takes the
-# routed database as it is.
+# ECO on the routed database, in three sessions: parasitics extracted and written as SPEF
+# (eco_extract.tcl, whose database is never written, since extraction re-encodes wires), then the
+# clock arrivals of the port registers (eco_clock.tcl), tie inverters, slew, setup and hold
+# repaired on them (eco.tcl), then a detailed route that keeps the wires of every net the repairs
+# left alone (eco_route.tcl). When that route stops on a pin without an access point (DRT-1231),
+# the pin goes into eco_clear_pins.txt, its net loses its wires and the route runs again, up to
+# four times. It runs only with TOP_ECO = 1; by default the final stage takes the routed database
+# as it is (runs/top_backend.rst).
 TOP_ECO ?= 0
 ifeq ($(TOP_ECO),1)
-$(eval $(call stamp,$(TOP)/eco.stamp,$(TOP)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP)/eco_extract.stamp,$(TOP)/5_route.odb $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/rename_nets.tcl,$(TOP_SETTINGS)))
+$(TOP)/5_route.spef: $(TOP)/eco_extract.stamp
+	$(call TOP_RUN,eco_extract)
+
+$(eval $(call stamp,$(TOP)/eco.stamp,$(TOP)/5_route.odb $(TOP)/5_route.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/rename_nets.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETTINGS)))
 $(TOP)/5_3_eco_grt.odb: $(TOP)/eco.stamp
 	$(call TOP_RUN,eco)
 
-$(eval $(call stamp,$(TOP)/eco_route.stamp,$(TOP)/5_3_eco_grt.odb $(TOP_FLOW)/eco_route.tcl,$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP)/eco_route.stamp,$(TOP)/5_3_eco_grt.odb $(TOP_FLOW)/eco_route.tcl,$(TOP_SETTINGS) $(TOP_ECO_ROUTE_THREADS)))
 $(TOP)/5_3_eco.odb: $(TOP)/eco_route.stamp
-	$(call TOP_RUN,eco_route,$(TOP_DROUTE_THREADS))
+	rm -f $(TOP)/eco_clear_pins.txt
+	for attempt in 1 2 3 4; do \
+	  if ECO_CLEAR_PINS=$(abspath $(TOP))/eco_clear_pins.txt $(call TOP_RUN,eco_route,$(TOP_ECO_ROUTE_THREADS)); then exit 0; fi; \
+	  cp $(TOP)/logs/eco_route.log $(TOP)/logs/eco_route.$$attempt.log; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(TOP)/logs/eco_route.log | sed 's/.*Pin //'); \
+	  if [ -z "$$pins" ]; then exit 1; fi; \
+	  echo "$$pins" >> $(TOP)/eco_clear_pins.txt; \
+	done; exit 1
 else
 $(TOP)/5_3_eco.odb: $(TOP)/5_route.odb
 	cp $< $@

@@ -1,5 +1,6 @@
-# cru_top ECO on the routed database, first half: slew, setup and hold repaired on extracted
-# parasitics, and the changed nets globally routed. eco_route.tcl routes them in a session of its own.
+# cru_top ECO on the routed database, second step: slew, setup and hold repaired on the parasitics
+# that eco_extract.tcl extracted, and the changed nets globally routed. eco_route.tcl routes them in
+# a session of its own.
 
 set top_dir $::env(TOP_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -13,24 +14,11 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M8 -clock M4-M7
 set block [ord::get_db_block]
 
-# Nets that share an instance's name (the tree's delay stages) are renamed first, as the final
-# stage does: SPEF names a net's inner nodes NET:N, which the reader takes for a pin of the
-# instance of that name, so those clock nets lost their parasitics (STA-1652).
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "eco: $renamed nets renamed apart from instances of the same name"
+# Nets named as instances are renamed first, as in eco_extract.tcl, so that the SPEF's names match
+source [file dirname [info script]]/rename_nets.tcl
 
-# Routed timing before the changes, with the extracted parasitics read back as SPEF for each
-# corner, as in the partition's ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $top_dir/5_route.spef
+# Routed timing before the changes, on the parasitics that eco_extract.tcl wrote in a session of
+# its own (extraction in this session would damage the wires that the ECO keeps)
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/5_route.spef
 }
@@ -39,12 +27,13 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Pins and places of every signal net, to find the nets whose wires must go
+# Pins, places and masters of every signal net, to find the nets whose wires must go (a resized
+# cell's pins have other shapes)
 proc net_shape {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
   }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
@@ -102,6 +91,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+
+# Clock arrivals of the registers on port paths (eco_clock.tcl)
+source [file dirname [info script]]/eco_clock.tcl
 
 # Constants that synthesis left as an inverter or buffer on a tie cell. One such inverter drives
 # 277 pins of the tail unit's adder, whose net repair never split, since only tie cells' nets are

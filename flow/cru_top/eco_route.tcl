@@ -1,5 +1,5 @@
-# cru_top ECO, second half: detailed route of the nets that the first half changed, fill, and the
-# timing on extracted parasitics
+# cru_top ECO, third step: detailed route of the nets that eco.tcl changed, fill, and the timing on
+# extracted parasitics (after the database is written)
 
 set top_dir $::env(TOP_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -14,15 +14,37 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Kept wires did not survive the detailed router, as at the partition: with the routed guides put
-# back on the 51,845 nets that the repairs left alone, its first pass had 479,313 violations at 10%
-# (top-eco-1). Every signal wire therefore goes, and the whole block is routed again from the
-# guides, which are the routed ones for every net that the repairs left alone.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Wires of the nets that the first step left alone are kept. (Kept wires failed once, with 479,313
+# violations at 10% of the first pass, top-eco-1, on a database written after an extraction in the
+# same session; eco_extract.tcl now extracts apart.) A detailed route on a routed database can
+# stop with DRT-1231 on a pin without an access point, on a net that the ECO did not touch: the
+# flow (backend.mk) then lists that pin in ECO_CLEAR_PINS and runs this stage again, and the
+# wires of every listed pin's net go here.
+set cleared 0
+if {[info exists ::env(ECO_CLEAR_PINS)] && [file exists $::env(ECO_CLEAR_PINS)]} {
+  set handle [open $::env(ECO_CLEAR_PINS)]
+  set pins [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach pin $pins {
+    set pin [string map {\\ ""} [string trim $pin]]
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 22 "ECO_CLEAR_PINS names $pin, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 23 "ECO_CLEAR_PINS names $pin, which is no connected pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
 }
+puts "eco_route: wires of $cleared nets on pins without access taken off"
 detailed_route -output_drc $top_dir/5_3_eco_drc.rpt -verbose 1
 
 # Fill of every flavour, since a gap takes a filler of its neighbours' threshold implant

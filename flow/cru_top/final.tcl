@@ -21,20 +21,8 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# cts.tcl names each delay stage's output net after the stage, as the trunk's cells are named
-# after their nets, and a Verilog module can't declare a wire and an instance of one name (the
-# top's first final netlist stopped every reader of sign-off at clk_delay_0). Such nets get a
-# suffix here; the layout doesn't change.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "final: $renamed nets renamed apart from instances of the same name"
+# Nets named as instances get a suffix (rename_nets.tcl); the ECO's database has it already
+source [file dirname [info script]]/rename_nets.tcl
 
 # Database and DEF first, since extraction drops the router's patches
 write_db $top_dir/6_final.odb

@@ -17,6 +17,8 @@ TOP_DESC_X ?= 95
 TOP_GATHER_X ?= 430
 # The detailed router alone runs wider; its result repeats at this fixed count
 TOP_DROUTE_THREADS := 11
+# The ECO route ran at 10 threads (top-eco-3); a route repeats exactly only at its thread count
+TOP_ECO_ROUTE_THREADS := 10
 PART_VIEWS := $(PART)/views
 TOP_RUN = TOP_DIR=$(TOP) TOP_SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) TOP_SPINE=$(TOP_SPINE) \
   TOP_DESC_X=$(TOP_DESC_X) TOP_GATHER_X=$(TOP_GATHER_X) $(call TIME,$(TOP)/logs/$(1).time) \
