@@ -63,9 +63,10 @@ the plan and the testbench run or sign-off check that now covers it.
      - serious
      - ``clk_en`` includes ``mbist_en``, and the SRAM wrappers' gates open for BIST.
      - ``+test=mbist`` on the RTL, and in gate simulation of the routed partition's final netlist
-       within the top's RTL (sign-off gatesim, 69378ef and part-signoff-2). In the top's own gate
-       simulation (top-signoff-2) every run, ``+test=mbist`` too, stops at 2 ns on a partition
-       assertion sampled before the first reset, so BIST is not yet seen in the top's final netlist
+       within the top's RTL (sign-off gatesim, 69378ef, part-signoff-2 and part-signoff-3). In the
+       top's own gate simulation every run passes, ``+test=mbist`` too (top-signoff-3 and
+       top-signoff-4, after the partition's assertions were made to wait for the first reset in
+       cc9fbad; in top-signoff-2 every run stopped at 2 ns on such an assertion)
    * - 9
      - With ``scan_en`` at 1 in the flow's constraints the clock gates pass no edge in OpenSTA, so
        shift hold is never repaired, although sign-off times it.
@@ -108,8 +109,9 @@ the plan and the testbench run or sign-off check that now covers it.
        on VSS), over the 2% limit, and sign-off IR at the top read 1.71% and 1.81% against 1.1%
        (top-signoff-2). With the top's M8 and M9 straps of each net every 50/9 um and feed points
        on the three straps under each pad, the clock-cell sum reads 0.989% (``make
-       ir-clock-cells`` on top-signoff-3's power), and sign-off IR at the top reads 0.98% (VDD)
-       and 1.09% (VSS) against 1.1% (top-signoff-3), a thin margin on VSS
+       ir-clock-cells`` on top-signoff-3's power; the same on top-signoff-4's), and sign-off IR
+       at the top reads 0.98% (VDD) and 1.09% (VSS) against 1.1% (top-signoff-3 and
+       top-signoff-4), a thin margin on VSS
    * - 14
      - ``clk_en`` registered inside the partition could never reopen the gate behind it, and
        ahead of the partition's tree it would be clocked 150 to 300 ps early and fail the port
@@ -123,7 +125,10 @@ the plan and the testbench run or sign-off check that now covers it.
        which must also carry repeaters and power.
      - moderate
      - North and south pins are on M7 over the partitions and run straight to the spine.
-     - CI floorplan check (pin sides and layers), sign-off routing at the top
+     - CI floorplan check (pin sides and layers), sign-off routing at the top. The unbuffered
+       runs over the partitions leave up to 1.39 ns of slew at their spine-edge buffers and the
+       challenge inputs 288.6 ps short of setup at SS (top-signoff-4), both open in
+       signoff/pending
    * - 16
      - With the 4:1 selects at the channel mouth, 2,376 wires cross 55 um, 89% of the M3 and M5
        tracks.

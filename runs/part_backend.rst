@@ -335,3 +335,29 @@ whose launching registers and macros are now as late (worst: into u_table_bank/e
 u_fold/w_lo[30]). Balancing every group to the latest one is therefore not the whole answer; the
 tree needs the balance before routing and a setup repair after it, on the same parasitics. No
 detailed route of this database was run, so it is a measurement only.
+
+Third whole sign-off run (part-signoff-3)
+-----------------------------------------
+
+The partition's report predated the assertion-only RTL change of cc9fbad, so the top's levels
+check could not take it. The same layout (part-route-1b) went through a whole run again on commit
+cf8ede5 with --record: 1 h 47 min at -j 4 (beside the top's ECO), 13.5 GB peak. SIGNOFF OPEN: 25
+checks pass, among them gate simulation (22 of 22), equivalence, crossings, DRC, LVS and IR; slack
+(setup -91.7 ps at SS, hold -47.5 ps at FF), electrical (1,200 pins) and clocks (3 clock pins at
+68.4 ps at TT) are open on their pending rows. Its figures in runs/signoff.csv are those of
+part-signoff-2.
+
+ECO in three sessions on the partition (part-eco-2)
+---------------------------------------------------
+
+The partition's ECO now has the top's structure (flow/cru_part/eco_extract.tcl, eco.tcl,
+eco_route.tcl): extraction to SPEF in a session of its own, the repairs on that SPEF, and a
+detailed route that keeps the untouched wires. On part-route-1b (a copy of the flow before commit
+6fd5979, whose Tcl is the same): extraction 74 s; the repairs buffered 2 far clock leaves, put 202
+buffers on 457 slew violations, resized 501 cells and cloned 9 for 489 setup endpoints, and added
+2,288 hold buffers for 1,829 hold endpoints; 5,619 nets were left to reroute and the routed guides
+of 68,300 others put back. That session took 2 h 32 min at 3 threads (6.2 GB), most of it in the
+fresh global route that the resizer needs. Its detailed route ran under a 13 GB memory cap, set so
+that it could not take memory from the top's sign-off run beside it, and was killed 6 minutes in.
+No routed result of the partition's ECO exists; it needs the machine to itself (the whole-block
+reroute of part-eco-1 peaked at 33 GB), and the next run starts from this first half's database.

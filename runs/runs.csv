@@ -18,7 +18,7 @@ part-signoff-1,4153068 (part-route-1b layout),cru_part,whole signoff run,-91.7,-
 top-place-5,69378ef place.tcl with the router's range to M8,cru_top,placement and global route,-141.3,-17132,,4366,,,routed partition views; -310.7 ps and TNS -6.1 ns at global route on the challenge inputs; no vertical overflow over the partitions (runs/top_placement.rst)
 top-place-6,top-place-5 with a 5.4 um row strip at the north pins,cru_top,placement and global route,-294.3,-19213,,5820,,,round-sum port register also feeds the combiner so it stays in the spine; -358.1 ps at global route; strip dropped
 top-cts-1,top-place-5 cts.tcl,cru_top,clock tree,,,,,,,trunk and 112 delay stages: top registers 911-992 ps against the partitions' 935 ps at SS; 492-548 against 581 ps at FF
-part-eco-1,working tree after 69378ef (eco.tcl and eco_route.tcl),cru_part,ECO on part-route-1b,+10.0,0,+15.0,,,,timer's view after repair on the SPEF (new nets without wires): 202 slew buffers; 501 resized; 2288 hold buffers; 4894 nets to reroute; with kept wires the detailed route reached 1.65 M violations at 30% (about 40 GB) and was stopped; rerouted whole from the guides: 54074, 17786, 16474, 9276, 8750 violations after five passes (original route 262 after four), lost with the session; no ECO result; ECO now off by default (PART_ECO=1) (runs/part_backend.rst)
+part-eco-1,working tree after 69378ef (eco.tcl and eco_route.tcl),cru_part,ECO on part-route-1b,+10.0,0,+15.0,,,,"timer's view after repair on the SPEF (new nets without wires): 202 slew buffers; 501 resized; 2288 hold buffers; 4894 nets to reroute; with kept wires the detailed route reached 1.65 M violations at 30% (about 40 GB) and was stopped; rerouted whole from the guides: 54074, 17786, 16474, 9276, 8750 violations after five passes (original route 262 after four), lost with the session; no ECO result; ECO now off by default (PART_ECO=1) (runs/part_backend.rst)"
 top-route-1,working tree after 69378ef (route.tcl),cru_top,global route,,,,,,,stopped: 30 congestion passes not ended after 80 min and 10 passes in their fifth round after 37 min; the router gave up the clock nets' double-spacing rule one net at a time; the rule now comes off first
 top-route-2,working tree after 16b6c36 (route.tcl with the tree's rule off),cru_top,global route and repair,-376.3,-62671,-109.2,9021,,,global route ended in 10 min (overflow 9021 at the spine centre and the south channel: x 200-300 um); setup repair's first pass on 589 endpoints had not ended after 33 min (one rebuffering attempt repeated in the tail adder RSZ-2021); stopped; setup repair now sizes only
 part-signoff-2,16b6c36 (part-route-1b layout),cru_part,whole signoff run with --record,-91.7,-9766,-47.5,,0 judged DRC markers,,same items as part-signoff-1; gatesim 22 of 22 passes; 25 passed; open slack clocks electrical; runs/signoff.csv written; 79 min at -j 4
@@ -51,3 +51,8 @@ top-inert-1,ccee6e0 scripts/scan_inert_sim.py on the top-signoff-2 netlists,both
 top-logic-2,working tree after 6ce8e1b (scan_in crossing entry in signoff/cru_top.toml),cru_top,signoff --only crossings,,,,,,,passes 11 of 11 on the top-signoff-3 layout (190 s); the scan_in entry is taken on its reason and backed by make scan-inert-sim-top
 top-signoff-3,6ce8e1b final stage (grid rebuilt) on the top-droute-2 layout,cru_top,whole signoff run with --record,-425.7,-13660,-125.6,,0 judged DRC markers (659 windows),,SIGNOFF FAIL: gatesim 22 of 22; IR VDD 0.98% VSS 1.09%; DRC LVS routing grid pass; failed crossings (16 partition scan inputs; listed since: top-logic-2) and IR on its stale pending row; open slack electrical (835 pins) clocks (port skew 195.8 ps) levels; 2 h 30 min at -j 12 beside CI; 21.4 GB peak (runs/top_backend.rst)
 top-own-2,6ce8e1b own checks on top-signoff-3 outputs,both,make flat-timing clock-skew ir-clock-cells,-431.7,,-121.5,,,,flat timing fail (func SS ch_data[12]; FF hold 5050 endpoints); flat skew fail (844.9 ps clk_en register to u_part1 entry gate); IR at clock cells pass 0.989% against 2%
+part-signoff-3,cf8ede5 (part-route-1b layout; RTL of cc9fbad),cru_part,whole signoff run with --record,-91.7,-9766,-47.5,,0 judged DRC markers,,SIGNOFF OPEN: 25 passed (gatesim 22 of 22; equiv; crossings; DRC; LVS; IR); open slack clocks electrical on their pending rows; figures in runs/signoff.csv unchanged; 1 h 47 min at -j 4 beside the top ECO; 13.5 GB peak
+top-eco-3,6fd5979 (its ECO Tcl; run from a copy before the commit) on top-droute-2,cru_top,ECO with extraction apart and kept wires,-489.0,-12045,-10.9,,0 router violations after 5 passes,,port registers over 50 ps 156 to 0 of 840 (130 delay stages; 4 registers moved); 4037 hold buffers; 392 cells resized; 9934 nets rerouted with 51473 kept; route 57 min at 10 threads; 18.9 GB; timing figures are the session's on its own extraction with the flow SDC (runs/top_backend.rst)
+part-eco-2,6fd5979 (eco_extract.tcl eco.tcl eco_route.tcl; run from a copy before the commit) on part-route-1b,cru_part,ECO repairs and kept-wire route,,,,,,,extraction 74 s; repairs on the SPEF: 2 far clock leaves buffered; 457 slew violations with 202 buffers; 489 setup endpoints with 501 cells resized and 9 cloned; 1829 hold endpoints with 2288 hold buffers; 5619 nets to reroute and 68300 guides restored (2 h 32 min at 3 threads; 6.2 GB); the detailed route was killed 6 min in at a 13 GB memory cap set to protect top-signoff-4; no routed result (runs/part_backend.rst)
+top-signoff-4,6fd5979 final stage on the top-eco-3 layout,cru_top,whole signoff run with --record,-523.5,-15656,+8.5,,0 judged DRC markers (659 windows),7561.8 cells,SIGNOFF OPEN: 26 passed (gatesim 22 of 22; crossings; IR 0.98% and 1.09%; DRC; LVS; routing; grid; equiv; power); open slack (setup only; hold met at every corner) electrical (147 pins) clocks (3 clock pins at 61.2 ps at TT; port register skew 39.6 ps passes) levels (cru_part OPEN); 1 h 59 min at -j 10 beside the partition's ECO; 23.4 GB peak (runs/top_backend.rst)
+top-own-3,6fd5979 own checks on top-signoff-4 outputs,both,make scan-shift-sim-top four-state-sim-top scan-inert-sim-top slvt-share ir-clock-cells clock-skew flat-timing,-528.6,,-47.5,,,,scan shift 20 chains pass; four-state pass; scan-inert pass in func and bist; SLVT 1.1% pass; IR at clock cells 0.989% pass; flat skew fail (838 ps clk_en register to u_part1 entry gate; registers 795 to 1134 ps); flat timing fail (setup rs_ready; hold only inside the partitions)

@@ -495,3 +495,121 @@ FF hold -121.5 ps at 5,050 endpoints; flat clock skew is unchanged (registers 77
 at SS, 844.9 ps from the top's ``clk_en`` register to ``u_part1``'s entry gate); IR at clock-tree
 cells passes at 0.989% against 2% (worst ``u_part0/clkbuf_5_14_0_clk_regs`` on VSS, 2.2 mV in the
 partition and 4.6 mV of top grid at 1.25 x virus power, against 13.2 mV before).
+
+ECO with extraction apart and the port registers' clocks (top-eco-3)
+--------------------------------------------------------------------
+
+The ECO now runs in three sessions. eco_extract.tcl extracts the routed database and writes only
+the SPEF; eco.tcl reads that SPEF, so no database is ever written after an extraction in its own
+session; eco_route.tcl keeps the wires of every net that the repairs left alone. A net counts as
+changed when a pin, a place or a master (a resized cell's pins have other shapes) changed.
+
+eco.tcl also balances the clock of the registers on port paths first (flow/cru_top/eco_clock.tcl).
+On the top-droute-2 layout these sat on the stock tree below ``clk_tap_regs``: the challenge
+registers on two early branches (118 to 158 ps before the ports' mean at SS in top-signoff-3), five
+combiner registers 133 ps early, and four load and result registers behind one far-leaf buffer
+174 to 197 ps late. The stage delays each early leaf net as a whole by a chain of BUFx4 cells and
+moves its registers to the chain's end, and moves each late register to the nearest leaf of the
+same gating whose registers arrive within 10 ps of the median. In the ECO session (flow SDC,
+flow extraction, arrivals at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - port registers over 50 ps from their mean
+     - 156 of 840 before (771.1 to 1,142.9 ps), 0 after (937.7 to 991.6 ps)
+   * - clock edits
+     - 27 leaf nets delayed by 130 stages (25.8 ps a stage, measured); 4 registers moved
+   * - tie inverters folded
+     - 2, then 1,658 tie cells split to one a load
+   * - repair_design
+     - 14 slew violations; 11 buffers, 1 cell resized (the 386 port nets over the partitions
+       are kept out)
+   * - setup repair (sizing only)
+     - 238 endpoints; 392 cells resized (221 to a faster flavour), 29 pin swaps
+   * - hold repair (15 ps margin)
+     - 2,169 endpoints; 4,037 hold buffers
+   * - nets to reroute
+     - 9,934, with the routed guides of the other 51,473 put back
+
+The detailed route that keeps the untouched wires (10 threads) ended clean:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 6794.
+  [INFO DRT-0199]   Number of violations = 794.
+  [INFO DRT-0199]   Number of violations = 732.
+  [INFO DRT-0199]   Number of violations = 28.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+
+in 57 minutes and 18.9 GB, against 64 passes, 1 h 44 min and 25 shorts for the whole reroute of
+top-eco-2, and 479,313 violations at 10% of the first pass with kept wires on a database written
+after an in-session extraction (top-eco-1). No DRT-1231 stop occurred, so the rule's retry did not
+run. On its own extraction the session then read setup -489.0 ps (the combiner's clock-gate
+enable, from ``rs_ready``), hold -10.9 ps (TNS -54.4 ps, on challenge registers), and slew up to
+1.39 ns on the inputs of the wire buffers at the spine edge, which the 386 port nets over the
+partitions drive and which the ECO keeps out of repair.
+
+Third whole sign-off run (top-signoff-4)
+----------------------------------------
+
+The final stage of commit 6fd5979 took the top-eco-3 database (grid rebuilt, GDS merged with the
+partition's), and sign-off ran whole in every mode with --record: 1 h 59 min at -j 10, 23.4 GB
+peak, beside the partition's ECO trial. SIGNOFF OPEN, the first for the top: 26 checks pass and
+everything that fails is on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-signoff-3
+     - top-signoff-4
+   * - hold, worst at FF / SS
+     - -125.6 ps, 567 endpoints
+     - +8.5 ps / +20.7 ps, none failing
+   * - setup, worst at SS in func
+     - -425.7 ps (ch_data[12])
+     - -523.5 ps (rs_ready into the combiner's clock-gate enable); ch_data[12] -288.6 ps
+   * - setup endpoints failing at SS, TNS
+     - 291 (inputs), -13.7 ns
+     - 289, -15.7 ns
+   * - slew pins over at SS, worst
+     - 835, 3.05 ns (tie inverter)
+     - 147, 1.39 ns (spine-edge buffer of a north port net)
+   * - port register skew at SS
+     - 195.8 ps, 142 of 840 over
+     - 39.6 ps, 0 over (34.6 ps at TT, 37.9 ps at FF)
+   * - clock pins over 60 ps at TT
+     - 3, 62.9 ps
+     - 3, 61.2 ps (u_ahb_regs/u_end_sync)
+   * - crossings, gate simulation, IR, DRC, LVS, routing
+     - crossings failed (then listed); rest pass
+     - all pass; IR 0.98% and 1.09%
+
+The worst setup path reads, at SS (excerpt of build/signoff/cru_top/timing/func/SS/setup.rpt)::
+
+     0.5500    1.4974 v input external delay
+     0.4257    1.9230 v rs_ready (in)                       60 fF, 313 ps slew
+     0.1584    2.0814 v wire16676/Y (BUFx16f_ASAP7_75t_SL)
+     ...       2.1692 v u_combiner/u_s0/u_clock_gate/u_icg/ENA
+               1.7173 ^ u_combiner/u_s0/u_clock_gate/u_icg/CLK  (reference register at 0.9474)
+              -0.5235   slack (VIOLATED)
+
+The enable's gate is clocked 230 ps before the reference register, so that the registers behind
+it come out on time, and the port's own driver and wire over the partition take 426 ps of the
+450 ps that the input budget leaves. top-signoff-3 named the same path among its misses without
+recording its slack, so how much the ECO changed it is not known. The challenge inputs gained
+137 ps, mostly from the ECO's delay of their registers' clocks. Both inputs run on M7 from north
+pins over a partition, as the plan draws them. What would fix the enable is a buffer near the pin,
+which the floorplan does not allow, or a later gate clock with a shorter tree below it. Neither is
+done.
+
+Own checks on the run's outputs (top-own-3): scan shift through all 20 chains, the four-state
+start, the scan-input check in func and bist, the SLVT share (1.1%) and the IR at clock-tree cells
+(0.989%) pass. Flat clock skew still fails (registers 794.7 to 1,133.7 ps at SS; 837.9 ps from
+u_job_seq/clk_en to u_part1's entry gate). Flat timing fails on the same setup path (-528.6 ps)
+and on hold only inside the partitions (-47.5 ps at FF, 4,744 endpoints, four times the
+partition's own 1,186); every path of the top meets hold across the hierarchy.

@@ -27,9 +27,10 @@ $(TOP)/5_route.odb: $(TOP)/droute.stamp
 # repaired on them (eco.tcl), then a detailed route that keeps the wires of every net the repairs
 # left alone (eco_route.tcl). When that route stops on a pin without an access point (DRT-1231),
 # the pin goes into eco_clear_pins.txt, its net loses its wires and the route runs again, up to
-# four times. It runs only with TOP_ECO = 1; by default the final stage takes the routed database
-# as it is (runs/top_backend.rst).
-TOP_ECO ?= 0
+# four times. It runs by default since top-eco-3 (hold met, port-register skew and most slew
+# repaired, top-signoff-4); with TOP_ECO = 0 the final stage takes the routed database as it is
+# (runs/top_backend.rst).
+TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
 $(eval $(call stamp,$(TOP)/eco_extract.stamp,$(TOP)/5_route.odb $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/rename_nets.tcl,$(TOP_SETTINGS)))
 $(TOP)/5_route.spef: $(TOP)/eco_extract.stamp
