@@ -359,5 +359,8 @@ buffers on 457 slew violations, resized 501 cells and cloned 9 for 489 setup end
 of 68,300 others put back. That session took 2 h 32 min at 3 threads (6.2 GB), most of it in the
 fresh global route that the resizer needs. Its detailed route ran under a 13 GB memory cap, set so
 that it could not take memory from the top's sign-off run beside it, and was killed 6 minutes in.
-No routed result of the partition's ECO exists; it needs the machine to itself (the whole-block
-reroute of part-eco-1 peaked at 33 GB), and the next run starts from this first half's database.
+A second try at 8 threads, once that run had ended, kept the wires as meant (0 violations at 10%
+and 20% of the first pass) but grew to 28.4 GB by 20%, and the machine's memory ran out at 31.4 GB
+beside the landing checks and a gate-level power run, which killed it. No routed result of the
+partition's ECO exists; its route needs the machine nearly to itself, and the next run can start
+from this first half's database.

@@ -71,9 +71,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the ext_mul unit test,
 the partition's flow through placement with its placement and floorplan checks, and
-`signoff run --early` on the placed partition and the synthesized top. It takes about 30 minutes on
-15 cores (30 min 48 s and 10 of 10 steps passed on a clean clone of commit fdbd264; 31 min 6 s on
-6ce8e1b, beside a sign-off run).
+`signoff run --early` on the placed partition and the synthesized top. It takes 20 to 30 minutes on
+15 cores (21 min 38 s and 10 of 10 steps passed on a clean clone of commit 1bb018d, beside a
+partition route; 30 min 19 s on 6fd5979, beside a sign-off run).
 
 Other targets: `make place-part`, `make cts-part`, `make route-part`, `make final-part`,
 `make part-views`, `make place-top`, `make cts-top`, `make route-top`, `make final-top`,
@@ -123,8 +123,10 @@ figure. In short:
   to the partition's route stage, not yet run. The partition's ECO stage now has the top's three
   sessions. Its repairs ran on part-route-1b (part-eco-2: 202 slew buffers, 501 cells resized,
   2,288 hold buffers, 5,619 nets to reroute, 2 h 32 min at 3 threads), but its detailed route was
-  stopped at 13 GB by a memory cap set to protect the top's sign-off run beside it, so the ECO
-  has no routed result and still runs only with `make PART_ECO=1` (runs/part_backend.rst).
+  stopped twice by memory: at a 13 GB cap set to protect the top's sign-off run, and at 31.4 GB
+  (20% into the first pass with 0 violations, at 8 threads) when the machine ran out beside other
+  runs. The ECO therefore has no routed result and still runs only with `make PART_ECO=1`
+  (runs/part_backend.rst).
 - Within the routed partition, sign-off's clock skew figure is 100 ps (part-signoff-3), at the
   100 ps limit that the project's flat skew script applies across instances; the group spread
   above is its cause, and no repair of data paths changes it.
