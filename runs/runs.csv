@@ -55,4 +55,4 @@ part-signoff-3,cf8ede5 (part-route-1b layout; RTL of cc9fbad),cru_part,whole sig
 top-eco-3,6fd5979 (its ECO Tcl; run from a copy before the commit) on top-droute-2,cru_top,ECO with extraction apart and kept wires,-489.0,-12045,-10.9,,0 router violations after 5 passes,,port registers over 50 ps 156 to 0 of 840 (130 delay stages; 4 registers moved); 4037 hold buffers; 392 cells resized; 9934 nets rerouted with 51473 kept; route 57 min at 10 threads; 18.9 GB; timing figures are the session's on its own extraction with the flow SDC (runs/top_backend.rst)
 part-eco-2,6fd5979 (eco_extract.tcl eco.tcl eco_route.tcl; run from a copy before the commit) on part-route-1b,cru_part,ECO repairs and kept-wire route,,,,,,,"extraction 74 s; repairs on the SPEF: 2 far clock leaves buffered; 457 slew violations with 202 buffers; 489 setup endpoints with 501 cells resized and 9 cloned; 1829 hold endpoints with 2288 hold buffers; 5619 nets to reroute and 68300 guides restored (2 h 32 min at 3 threads; 6.2 GB); the detailed route was killed 6 min in at a 13 GB memory cap set to protect top-signoff-4, and a second try at 8 threads (0 violations at 20% of pass 0, 28.4 GB) by the machine's memory at 31.4 GB beside other runs; no routed result (runs/part_backend.rst)"
 top-signoff-4,6fd5979 final stage on the top-eco-3 layout,cru_top,whole signoff run with --record,-523.5,-15656,+8.5,,0 judged DRC markers (659 windows),7561.8 cells,SIGNOFF OPEN: 26 passed (gatesim 22 of 22; crossings; IR 0.98% and 1.09%; DRC; LVS; routing; grid; equiv; power); open slack (setup only; hold met at every corner) electrical (147 pins) clocks (3 clock pins at 61.2 ps at TT; port register skew 39.6 ps passes) levels (cru_part OPEN); 1 h 59 min at -j 10 beside the partition's ECO; 23.4 GB peak (runs/top_backend.rst)
-top-own-3,6fd5979 own checks on top-signoff-4 outputs,both,make scan-shift-sim-top four-state-sim-top scan-inert-sim-top slvt-share ir-clock-cells clock-skew flat-timing,-528.6,,-47.5,,,,scan shift 20 chains pass; four-state pass; scan-inert pass in func and bist; SLVT 1.1% pass; IR at clock cells 0.989% pass; flat skew fail (838 ps clk_en register to u_part1 entry gate; registers 795 to 1134 ps); flat timing fail (setup rs_ready; hold only inside the partitions)
+top-own-3,6fd5979 own checks on top-signoff-4 outputs,both,make scan-shift-sim-top four-state-sim-top scan-inert-sim-top slvt-share ir-clock-cells idle-power clock-skew flat-timing,-528.6,,-47.5,,,,scan shift 20 chains pass; four-state pass; scan-inert pass in func and bist; SLVT 1.1% pass; IR at clock cells 0.989% pass; idle 4.28% pass (3.792 mW against 88.565 mW); flat skew fail (838 ps clk_en register to u_part1 entry gate; registers 795 to 1134 ps); flat timing fail (setup rs_ready; hold only inside the partitions)

@@ -608,8 +608,8 @@ which the floorplan does not allow, or a later gate clock with a shorter tree be
 done.
 
 Own checks on the run's outputs (top-own-3): scan shift through all 20 chains, the four-state
-start, the scan-input check in func and bist, the SLVT share (1.1%) and the IR at clock-tree cells
-(0.989%) pass. Flat clock skew still fails (registers 794.7 to 1,133.7 ps at SS; 837.9 ps from
+start, the scan-input check in func and bist, the SLVT share (1.1%), the IR at clock-tree cells
+(0.989%) and the idle ratio (4.28%: 3.792 mW idle against 88.565 mW at the workload) pass. Flat clock skew still fails (registers 794.7 to 1,133.7 ps at SS; 837.9 ps from
 u_job_seq/clk_en to u_part1's entry gate). Flat timing fails on the same setup path (-528.6 ps)
 and on hold only inside the partitions (-47.5 ps at FF, 4,744 endpoints, four times the
 partition's own 1,186); every path of the top meets hold across the hierarchy.

@@ -50,7 +50,7 @@ figures from the same run's netlists, parasitics and power.
 | clock skew across instances | 100 ps | flat registers 795 to 1,134 ps at SS; 838 ps from the top's clk_en register to a partition's entry gate | own `make clock-skew` on top-signoff-4's outputs (top-own-3) | open |
 | static IR, top's own drop | 1.1% | VDD 0.98%, VSS 1.09% (7.6 mV) with bumps at 50 um, feed points on the three straps of its net under each 16 um pad | top-signoff-4 | met |
 | static IR at clock-tree cells | 2% at 1.25 x virus power | 0.989% (u_part3 leaf buffer on VDD, 2.4 mV own and 4.6 mV of top grid) | own `make ir-clock-cells` on top-signoff-4's power (top-own-3) | met |
-| idle standard-cell power | 15% of full load | 3.95% (3.480 mW idle against 88.209 mW with the workload's activity, TT, macros out) | own `make idle-power` on the final databases | met |
+| idle standard-cell power | 15% of full load | 4.28% (3.792 mW idle against 88.565 mW with the workload's activity, TT, macros out) | own `make idle-power` on the final databases of top-signoff-4 (top-own-3) | met |
 | memory BIST on every macro | passes in final-netlist simulation | passes on both levels' final netlists (`+test=mbist`) | part-signoff-3, top-signoff-4 | met |
 | partition cells | estimate 26,000, ceiling 52,000 | 57,039 at MULTS = 3 | ORFS synthesis | over the estimate |
 | top cells (own) | estimate 15,000, ceiling 30,000 | 44,226 in the synthesized netlist of top-signoff-2 (44,234 with 41,052 without buffers and ties at top-place-4; tail unit's multiplier at MULTS = 1) | ORFS synthesis, top-signoff-2 | over the ceiling, under the size check's 45,000 |
@@ -161,10 +161,10 @@ figure. In short:
   STATUS.BUSY and LOADED are decoded from the sequencer's state ahead of their synchronizers, so a
   decode glitch can reach STATUS for one fabric cycle.
 - Own checks on the routed levels (top-own-3, on top-signoff-4's netlists, parasitics and power):
-  scan shift through all 20 top chains, the four-state start, the scan-input check, the SLVT share
-  and the IR at clock-tree cells pass; flat clock skew (registers 795 to 1,134 ps at SS, and 838 ps
-  between the top's clk_en register and a partition's entry gate) and flat timing fail, as listed
-  in signoff/pending. The idle ratio is from the databases before the ECO (3.95%, top-own-1).
+  scan shift through all 20 top chains, the four-state start, the scan-input check, the SLVT share,
+  the IR at clock-tree cells and the idle ratio (4.28%) pass; flat clock skew (registers 795 to
+  1,134 ps at SS, and 838 ps between the top's clk_en register and a partition's entry gate) and
+  flat timing fail, as listed in signoff/pending.
 - RTL freeze is declared at commit a7ee975 (doc/plan.rst, RTL freeze); coverage stays in CI. One
   change since (cc9fbad) holds the partition's assertions until its first reset, for the top's
   gate simulations from random start states; it drives no logic.
