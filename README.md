@@ -12,11 +12,12 @@ check passes but slack, electrical and clocks, which are on the pending list. Th
 repaired by its ECO stage (top-eco-3: port-register clocks balanced, hold and slew repaired, the
 changed nets routed with every other wire kept, 0 router violations) and written to a GDS with
 the partitions merged in. Its third whole sign-off run in every mode (top-signoff-4, figures in
-runs/signoff.csv) passes gate simulation (22 of 22), crossings, IR, LVS, DRC, routing, grid,
-equivalence, power, and hold at every corner; setup, slew and the clock limits stay open at both
-levels (see Open items). A whole `make signoff` from a clean checkout has not been run: its stages
+runs/signoff.csv) ends SIGNOFF OPEN, the top's first: it passes gate simulation (22 of 22),
+crossings, IR, LVS, DRC, routing, grid, equivalence, power, port register skew and hold at every
+corner, and everything it fails is on the pending list. Setup, slew and clock-pin slew stay open
+at both levels (see Open items). A whole `make signoff` from a clean checkout has not been run: its stages
 add up to about 11 hours on this machine (partition route about 2 h, top ECO 1 h 15 min, top
-sign-off run 2 h 30 min), more than one working session. The RTL is frozen (doc/plan.rst, RTL
+sign-off run 2 to 2.5 h), more than one working session. The RTL is frozen (doc/plan.rst, RTL
 freeze), with one assertion-only change since.
 
 ![Placed partition: sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
