@@ -361,6 +361,9 @@ fresh global route that the resizer needs. Its detailed route ran under a 13 GB 
 that it could not take memory from the top's sign-off run beside it, and was killed 6 minutes in.
 A second try at 8 threads, once that run had ended, kept the wires as meant (0 violations at 10%
 and 20% of the first pass) but grew to 28.4 GB by 20%, and the machine's memory ran out at 31.4 GB
-beside the landing checks and a gate-level power run, which killed it. No routed result of the
-partition's ECO exists; its route needs the machine nearly to itself, and the next run can start
-from this first half's database.
+beside the landing checks and a gate-level power run, which killed it. A third try at 6 threads
+(33.4 GB peak) was still running when these records were written: the first pass ended with
+47,881 violations after 27 minutes and the second with 9,974, against 54,074 and 17,786 for the
+whole reroute of part-eco-1 and 40,941 and 7,550 for the original route. Unlike the top's, the
+partition's kept wires do not come through the first pass clean: the violations rise from 0 at
+20% of it, where they lie was not read. No routed result of the partition's ECO exists yet.
