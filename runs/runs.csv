@@ -68,3 +68,8 @@ top-eco-5,working tree after e6b318e (eco.tcl with rebuffer chains removed and a
 top-rtl-probe-1,working tree after 2c9f3d9 (signoff run --only rtl on intermediate databases of top-place-13's flow),cru_top,rtl check bisection,,,,,,,"passes on the scan-swapped, pre-placement, globally placed and port-moved databases; fails (124 u_combiner.u_operands registers differ, u_ld_if.ready_q unmatched) from scan stitching on, in either chain order; stitching changes only SI pins, scan_out ports and their tie cells (scripts/stitch_diff.py: 6161 pins, nothing else); listed as a tool issue (runs/top_backend.rst)"
 top-signoff-5,33d640d signoff (layout top-eco-4 of the flow of 5336776; RTL with the combiner s0 change),cru_top,whole signoff run with --record,-243.0,-8109,+4.9,,0 judged DRC markers,7668.0 cells,"SIGNOFF FAIL: 25 passed (gatesim 22 of 22; equiv; crossings; IR; DRC; LVS; routing; grid; power); failed rtl (124 u_combiner.u_operands registers reported differing after scan stitching, a tool issue, top-rtl-probe-1); open slack (setup -205.6 ps rs_ready into u_combiner/tail_pending behind 14 chained rebuffer cells; output setup -243.0 ps u_part2 scan output to scan_out[8]; 188 endpoints, TNS -8.1 ns; hold +4.9 ps), electrical (109 slew pins at SS against 147, worst 0.80 ns at clk_leaf_7/A; scan_in[19] unbuffered), clocks (11 pins up to 75.5 ps at TT; port register skew 66.5 and 75.2 ps at TT and FF on u_core_reset/stage[1]), levels; 1 h 52 min at -j 12, 21.8 GB peak"
 part-eco-3,2d7f9ad eco.tcl (wires of nets over new or resized cells taken off; 3 threads) on part-route-1b,cru_part,ECO repairs,,,,,,,"same repairs as part-eco-2 (2 far clock leaves, 5619 changed nets); wires of 3437 more nets over the 2899 new or resized cells taken off; the closing incremental global route had not ended 2.5 h after that (the session's whole run over 4 h, beside the top's ECO route and sign-off run); no database written at landing"
+top-eco-6a,working tree after 4f92ab9 (eco.tcl with the rebuffer chain removal left out) on top-droute-3,cru_top,ECO repairs (no route),,,+15.0,,,,"control for top-eco-5: the same inputs without the chain removal; hold repair 3219 buffers in one call, +15.0 ps, as in top-eco-4"
+top-eco-6b,working tree after 4f92ab9 (eco.tcl as committed in fdad81c with hold repair verbose and called twice) on top-droute-3,cru_top,ECO repairs (no route),,,+15.0,,,,"the first hold repair ran 2260 iterations, TNS -12.34 ns to -0.23 ns, and stopped at -41.2 ps with 28 endpoints (RSZ-0064; its count of 41 buffers is the last pass's); a second call fixed them with 23 more buffers (+15.0 ps); eco.tcl now calls it again while hold stays short of its margin"
+top-place-14,working tree after 4f92ab9 (port_routes.tcl collapse_port_buffers after repair; scan_in buffers),cru_top,placement and global route,-109.0,-3291,-127.0,0,,283649,"1170 buffers stacked within 5 um in 354 port chains removed (ch_data[127] had seven); global route -26.8 ps, TNS -0.34 ns, no overflow (-55.1 ps in top-place-13); worst u_combiner/u_operands/q[248] into u_rs_data and u_s0 (internal); every port path meets (ahb_hrdata +454 ps, from -30.3 ps); stitch-diff-top passes (6173 pins); partition views of part-route-1b"
+top-cts-5,working tree after 4f92ab9 (cts.tcl: tree buffers outside the spine moved to their loads' centre; collapse after setup repair),cru_top,clock tree,-188.6,-6269,+9.9,,,284290,"30 moves of tree buffers out of the south channel; 18 far leaves buffered (24 in top-cts-4); top registers 908.0 to 1109.8 ps at SS (769.4 to 1143.5 ps in top-cts-4), worst clock slew 79.3 ps (92.7) at the placement estimate; 5 stacked port buffers removed after setup repair"
+top-route-9,working tree after 4f92ab9 on top-cts-5,cru_top,global route and repair,-76.6,-481,-21.6,0,,,"-188.8 ps, TNS -8.38 ns and hold -230.3 ps in top-route-8; 2.2 ns slew in the tail unit's adder from the tie inverter that the ECO folds (as in top-route-8)"

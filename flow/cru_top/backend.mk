@@ -8,7 +8,7 @@ final-top: $(TOP)/6_final.gds
 
 # The tree is balanced against the insertion delay in the partition's views, so new views
 # rebuild it.
-$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP)/cts.stamp,$(TOP)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/port_routes.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETTINGS)))
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call TOP_RUN,cts)
 

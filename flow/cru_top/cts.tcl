@@ -3,6 +3,7 @@
 set top_dir $::env(TOP_DIR)
 read_db $top_dir/3_place.odb
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/port_routes.tcl
 read_sdc $::env(TOP_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -249,6 +250,43 @@ proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The stock builder draws its H-tree over the box of a tree's sinks, which the registers by the
+# pins in the south channel (resets, test enables) stretch down to the die's edge, and a buffer
+# whose branch point falls on a partition goes into the channel beside it. 36 tree buffers stood in
+# the south channel, and clkbuf_3_7_0_clk_tap_regs at (271, 55) drove a leaf at (155, 306) over
+# 367 um of wire, a 0.80 ns edge (top-signoff-5). From the leaves up, a tree buffer outside the
+# spine whose loads' centre lies in the spine moves to that centre; legalization follows below.
+set spine_low [ord::microns_to_dbu $spine_bottom]
+set spine_high [ord::microns_to_dbu $spine_top]
+set tree_moves 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    lassign [centre_of [$inst getBBox]] inst_x inst_y
+    if {$inst_y >= $spine_low && $inst_y <= $spine_high} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [centre_of [$load getBBox]] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr count
+    }
+    if {$count == 0} continue
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    if {$y < $spine_low || $y > $spine_high} continue
+    move_to $inst [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    incr moved
+  }
+  incr tree_moves $moved
+  if {$moved == 0} break
+}
+puts "clock: $tree_moves moves of tree buffers from outside the spine to their loads"
+
 set far_loads 0
 set pending [lmap name $tree_nets {$block findNet $name}]
 while {[llength $pending]} {
@@ -436,6 +474,7 @@ estimate_parasitics -placement
 
 # Setup first, then hold with a margin for the flat timing across the levels
 repair_timing -setup -repair_tns 100
+collapse_port_buffers
 repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {150 40}
 check_placement -verbose

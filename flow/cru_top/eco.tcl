@@ -299,6 +299,16 @@ set_dont_touch [get_nets $held_nets]
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 15
+# The hold repair can stop at its own pass limit with endpoints left (RSZ-0064): on top-eco-4's
+# inputs with the rebuffer chains out, it stopped at -41.2 ps with 28 endpoints still failing,
+# and a second call fixed them with 23 more buffers (top-eco-6b). It is called again while hold
+# stays short of its margin, up to three more times.
+for {set again 0} {$again < 3} {incr again} {
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$hold_slack >= 14.9} break
+  puts [format "eco: hold repair called again at %.1f ps" $hold_slack]
+  repair_timing -hold -hold_margin 15
+}
 
 # Timing after the repairs: the SPEF on the untouched nets, the global routes on the changed ones
 report_worst_slack -max -digits 1

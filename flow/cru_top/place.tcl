@@ -364,6 +364,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 stack_port_chains 1
+collapse_port_buffers
 
 # Detailed placement. The spine is full enough that legalization can need more than the
 # default search window of 500 sites and 100 rows.

@@ -45,3 +45,67 @@ proc close_port_detours {} {
   }
   puts "port routes: M2-M6 closed to the global router over the north channel and the die-edge bands"
 }
+
+# Repair at the placement estimate reads the runs from the north and south pins as about three
+# times their resistance on M7, and buffers them again and again; with no row over a partition,
+# every buffer lands at the same spot on the spine's edge. ch_data[127] met its register through
+# seven buffers stacked within 3 um of each other, about 130 ps more than one buffer takes
+# (top-place-13, -55.1 ps at global route). In each port's chain of buffers, each the only load
+# (towards an input) or the only driver (towards an output) of the net before, the buffers within
+# 5 um of the one nearest the pin come out, and their loads join their input nets. The buffer
+# nearest the pin stays.
+proc collapse_port_buffers {} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 5]
+  set removed 0
+  set chains 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set chain {}
+    set previous ""
+    while {1} {
+      set cells {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $previous} continue
+        if {$output == [$iterm isOutputSignal]} { lappend cells $iterm }
+      }
+      set others [expr {[llength [$net getITerms]] - [llength $cells] - ($previous ne "") \
+        + [llength [$net getBTerms]] - ($previous eq "")}]
+      if {[llength $cells] != 1 || $others != 0} break
+      set inst [[lindex $cells 0] getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} break
+      lappend chain $inst
+      set net [[$inst findITerm [expr {$output ? "A" : "Y"}]] getNet]
+      if {$net eq "NULL"} break
+      set previous $inst
+    }
+    if {[llength $chain] < 2} continue
+    lassign [[lindex $chain 0] getLocation] keep_x keep_y
+    set gone 0
+    foreach inst [lrange $chain 1 end] {
+      lassign [$inst getLocation] x y
+      if {abs($x - $keep_x) + abs($y - $keep_y) > $reach} break
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      foreach port [$out_net getBTerms] {
+        $port disconnect
+        $port connect $in_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr gone
+    }
+    if {$gone} {
+      incr removed $gone
+      incr chains
+    }
+  }
+  puts "ports: $removed stacked buffers removed from $chains port chains"
+}
