@@ -71,5 +71,5 @@ part-eco-3,2d7f9ad eco.tcl (wires of nets over new or resized cells taken off; 3
 top-eco-6a,working tree after 4f92ab9 (eco.tcl with the rebuffer chain removal left out) on top-droute-3,cru_top,ECO repairs (no route),,,+15.0,,,,"control for top-eco-5: the same inputs without the chain removal; hold repair 3219 buffers in one call, +15.0 ps, as in top-eco-4"
 top-eco-6b,working tree after 4f92ab9 (eco.tcl as committed in fdad81c with hold repair verbose and called twice) on top-droute-3,cru_top,ECO repairs (no route),,,+15.0,,,,"the first hold repair ran 2260 iterations, TNS -12.34 ns to -0.23 ns, and stopped at -41.2 ps with 28 endpoints (RSZ-0064; its count of 41 buffers is the last pass's); a second call fixed them with 23 more buffers (+15.0 ps); eco.tcl now calls it again while hold stays short of its margin"
 top-place-14,working tree after 4f92ab9 (port_routes.tcl collapse_port_buffers after repair; scan_in buffers),cru_top,placement and global route,-109.0,-3291,-127.0,0,,283649,"1170 buffers stacked within 5 um in 354 port chains removed (ch_data[127] had seven); global route -26.8 ps, TNS -0.34 ns, no overflow (-55.1 ps in top-place-13); worst u_combiner/u_operands/q[248] into u_rs_data and u_s0 (internal); every port path meets (ahb_hrdata +454 ps, from -30.3 ps); stitch-diff-top passes (6173 pins); partition views of part-route-1b"
-top-cts-5,working tree after 4f92ab9 (cts.tcl: tree buffers outside the spine moved to their loads' centre; collapse after setup repair),cru_top,clock tree,-188.6,-6269,+9.9,,,284290,"30 moves of tree buffers out of the south channel; 18 far leaves buffered (24 in top-cts-4); top registers 908.0 to 1109.8 ps at SS (769.4 to 1143.5 ps in top-cts-4), worst clock slew 79.3 ps (92.7) at the placement estimate; 5 stacked port buffers removed after setup repair"
+top-cts-5,working tree after 4f92ab9 (cts.tcl: tree buffers outside the spine moved to their loads' centre; collapse after setup repair),cru_top,clock tree,-188.6,-6269,+9.9,,,284290,"30 moves of tree buffers into the spine (40 outside it in top-cts-4, 10 now); 18 far leaves buffered (24 in top-cts-4); top registers 908.0 to 1109.8 ps at SS (769.4 to 1143.5 ps in top-cts-4), worst clock slew 79.3 ps (92.7) at the placement estimate; 5 stacked port buffers removed after setup repair"
 top-route-9,working tree after 4f92ab9 on top-cts-5,cru_top,global route and repair,-76.6,-481,-21.6,0,,,"-188.8 ps, TNS -8.38 ns and hold -230.3 ps in top-route-8; 2.2 ns slew in the tail unit's adder from the tie inverter that the ECO folds (as in top-route-8)"

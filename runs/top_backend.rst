@@ -786,3 +786,50 @@ into the south channel at (271, 55) um and drives the leaf buffer ``clk_leaf_7``
 (155, 306) um through 367 um of wire (``clk_leaf_8`` the same); the eleven clock pins over the
 limit at TT sit behind it. ``scan_in[19]`` met its first flop without a buffer, which
 place.tcl now adds. None of these three fixes has been rebuilt into a layout yet.
+
+Stacked port buffers, tree buffers in the channel, and the hold repair's pass limit (top-place-14 to top-route-9, top-eco-6a, top-eco-6b)
+-----------------------------------------------------------------------------------------------------------------------------------------
+
+*Stacked port buffers.* top-place-13's worst path at global route (-55.1 ps) ran from
+``ch_data[127]`` through seven buffers to ``u_chal_if/raw_data[127]``. All seven stood within
+3 um of each other at the spine's north edge (358, 338 um), under the pin at (358, 605 um): three
+wire buffers and three others that repair added at the placement estimate, which reads the 266 um
+run on M7 at about three times its resistance, and the port buffer. Since no row lies over a
+partition, every buffer that repair puts on that run lands at the same spot, where it adds delay
+and drives nothing further. The same held for the output chains (``scan_out[8]`` in top-signoff-5
+had three stacked buffers ahead of its port buffer, and the AHB read data). After repair,
+``collapse_port_buffers`` (flow/cru_top/port_routes.tcl) walks each port's chain of buffers, each
+the only load (inputs) or only driver (outputs) of the net before, keeps the one nearest the pin
+and removes those within 5 um of it; their loads join their input nets. place.tcl runs it after
+repair and cts.tcl after its setup repair, before hold repair.
+
+top-place-14 removed 1,170 buffers from 354 chains: at global route the worst slack is -26.8 ps
+(TNS -0.34 ns, no overflow), from -55.1 ps, and every port path meets (``ahb_hrdata`` +454 ps,
+from -30.3 ps). What leads now is internal: ``u_combiner/u_operands/q[248]`` into ``u_rs_data``
+and ``u_s0``. At the placement estimate the worst slack is -109.0 ps (from -241.1 ps), on the
+port runs that this estimate reads pessimistic. ``make stitch-diff-top`` passes on the databases
+around this run's stitching (6,173 pins).
+
+*Tree buffers in the channel.* The stock tree builder draws its H-tree over the box of a tree's
+sinks. The registers by the pins in the south channel (resets, the AHB control registers that the
+placer left by the AHB pins) stretch that box down to the die's edge, and a buffer whose branch
+point falls on a partition goes into the channel beside it: 40 tree buffers of top-cts-4 stood
+outside the spine, among them ``clkbuf_3_7_0_clk_tap_regs``, which drove a leaf 367 um away.
+cts.tcl now moves, from the leaves up, each tree buffer outside the spine whose loads' centre lies
+in the spine to that centre. In top-cts-5 this made 30 moves; the top's registers span 908.0 to
+1,109.8 ps at SS at the placement estimate, against 769.4 to 1,143.5 ps, and the worst clock slew
+is 79.3 ps against 92.7 ps. 10 tree buffers stay outside the spine, those that feed the
+channel's own registers.
+
+*Route stage.* top-route-9 (global route and repair on top-cts-5) reads -76.6 ps setup (TNS
+-0.48 ns) and -21.6 ps hold, against -188.8 ps (TNS -8.38 ns) and -230.3 ps in top-route-8.
+
+*The hold repair's pass limit.* top-eco-5 (the ECO with the rebuffer chains removed) ended its hold
+repair at -41.2 ps with "41 buffers", where top-eco-4 had inserted 3,219 and met its margin. Two
+runs on the same inputs tell why. Without the chain removal (top-eco-6a) the hold repair again
+inserts 3,219 buffers in one call. With it and the repair's verbose table (top-eco-6b), the repair
+works for 2,260 iterations, TNS goes from -12.34 ns to -0.23 ns, and it stops at its own pass limit
+with 28 endpoints left (RSZ-0064); the 41 is the count of its last pass. A second call then fixes
+those 28 endpoints with 23 buffers and ends at +15.0 ps. Why it takes longer with the chains out
+was not read. eco.tcl now calls the hold repair again while its worst slack stays below its 15 ps
+margin, up to three more times.

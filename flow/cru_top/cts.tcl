@@ -252,10 +252,11 @@ proc centre_of {box} {
 
 # The stock builder draws its H-tree over the box of a tree's sinks, which the registers by the
 # pins in the south channel (resets, test enables) stretch down to the die's edge, and a buffer
-# whose branch point falls on a partition goes into the channel beside it. 36 tree buffers stood in
-# the south channel, and clkbuf_3_7_0_clk_tap_regs at (271, 55) drove a leaf at (155, 306) over
-# 367 um of wire, a 0.80 ns edge (top-signoff-5). From the leaves up, a tree buffer outside the
-# spine whose loads' centre lies in the spine moves to that centre; legalization follows below.
+# whose branch point falls on a partition goes into the channel beside it. 40 tree buffers stood
+# outside the spine (top-cts-4), and clkbuf_3_7_0_clk_tap_regs at (271, 55) drove a leaf at
+# (155, 306) over 367 um of wire, a 0.80 ns edge (top-signoff-5). From the leaves up, a tree
+# buffer outside the spine whose loads' centre lies in the spine moves to that centre;
+# legalization follows below.
 set spine_low [ord::microns_to_dbu $spine_bottom]
 set spine_high [ord::microns_to_dbu $spine_top]
 set tree_moves 0
