@@ -73,3 +73,5 @@ top-eco-6b,working tree after 4f92ab9 (eco.tcl as committed in fdad81c with hold
 top-place-14,working tree after 4f92ab9 (port_routes.tcl collapse_port_buffers after repair; scan_in buffers),cru_top,placement and global route,-109.0,-3291,-127.0,0,,283649,"1170 buffers stacked within 5 um in 354 port chains removed (ch_data[127] had seven); global route -26.8 ps, TNS -0.34 ns, no overflow (-55.1 ps in top-place-13); worst u_combiner/u_operands/q[248] into u_rs_data and u_s0 (internal); every port path meets (ahb_hrdata +454 ps, from -30.3 ps); stitch-diff-top passes (6173 pins); partition views of part-route-1b"
 top-cts-5,working tree after 4f92ab9 (cts.tcl: tree buffers outside the spine moved to their loads' centre; collapse after setup repair),cru_top,clock tree,-188.6,-6269,+9.9,,,284290,"30 moves of tree buffers into the spine (40 outside it in top-cts-4, 10 now); 18 far leaves buffered (24 in top-cts-4); top registers 908.0 to 1109.8 ps at SS (769.4 to 1143.5 ps in top-cts-4), worst clock slew 79.3 ps (92.7) at the placement estimate; 5 stacked port buffers removed after setup repair"
 top-route-9,working tree after 4f92ab9 on top-cts-5,cru_top,global route and repair,-76.6,-481,-21.6,0,,,"-188.8 ps, TNS -8.38 ns and hold -230.3 ps in top-route-8; 2.2 ns slew in the tail unit's adder from the tie inverter that the ECO folds (as in top-route-8)"
+top-cts-6,working tree after 89c3114 (cts.tcl with a clock tap of its own for the three core-clock registers in the south channel; not committed),cru_top,clock tree (trial),-225.0,-10922,+9.9,,,,"u_core_reset/stage[0] and [1] and u_mbist_sync/meta on clk_tap_channel, fed from clk_rise_1; top registers 932.0 to 1035.0 ps at SS (908.0 to 1109.8 in top-cts-5), worst clock slew 63.3 ps (79.3); 149 delay stages (111)"
+top-route-10,working tree after 89c3114 on top-cts-6 (not committed),cru_top,global route and repair (trial),-122.5,-620,-10.9,0,,,"res_valid and ld_ready no longer lead; the port budgets' reference register moved from 952.0 to 1009.7 ps, so rs_ready into u_chal_if/awaited leads (-122.5 ps, its register 147 ps before the reference) and the core reset's max_delay path fails (-30.8 ps; -14.6 ps on top-route-9's database read the same way); left out of the committed flow until routed with its ECO"

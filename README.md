@@ -42,7 +42,7 @@ top-signoff-4 (commit 6fd5979, layout top-droute-2 with top-eco-3) and were not 
 |---|---|---|---|---|
 | job cycles, eight claims | 17,000 | 16,653 (2.0% margin) | bench `+test=workload`, signoff bench at both levels | met |
 | partition placed at 1.0 GHz, SS | WNS >= -50 ps | +49.4 ps, TNS 0 | part-place-3 | met |
-| top placed at 1.0 GHz, SS | WNS >= -50 ps | on the committed flow and RTL: -55.1 ps at global route (TNS -0.20 ns, no overflow) and -241.1 ps at the placement estimate, which averages wire resistance over all layers and so reads the M7 port runs pessimistic; best earlier -56.0 ps at the placement estimate (top-place-4) | top-place-13, top-place-4 | open by 5.1 ps: challenge input ch_data[127] and the round-sum handshake (runs/top_backend.rst, port nets off M7) |
+| top placed at 1.0 GHz, SS | WNS >= -50 ps | -26.8 ps at global route (TNS -0.34 ns, no overflow; internal path u_combiner/u_operands into u_rs_data), every port path met; -109.0 ps at the placement estimate, which averages wire resistance over all layers and so reads the M7 port runs pessimistic | top-place-14 | met at global route |
 | top routed | no overflow, no router violations | global route after the tree 0 overflow (9,021 before), detailed route 0 violations in seven passes | top-route-7, top-droute-2 | met |
 | setup and hold in every mode, routed | no negative slack | partition: setup -91.7 ps (SS), hold -47.5 ps (FF); top: setup -205.6 ps (SS, rs_ready into u_combiner/tail_pending behind 14 chained rebuffer cells, which the ECO now removes); output setup -243.0 ps (u_part2's scan output to scan_out[8]); 188 endpoints, TNS -8.1 ns (-523.5 ps and 289 endpoints in top-signoff-4), hold met (+4.9 ps at FF) | part-signoff-3, top-signoff-5 | open (top hold met) |
 | flat timing, both levels' netlists and SPEFs | no negative slack | func SS setup -528.6 ps (rs_ready into the combiner's clock-gate enable), FF hold -47.5 ps (4,744 endpoints, all inside the partitions, their own miss; the top's paths meet hold) | own `make flat-timing` on top-signoff-4's outputs (top-own-3) | open |
