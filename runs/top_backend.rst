@@ -833,3 +833,33 @@ with 28 endpoints left (RSZ-0064); the 41 is the count of its last pass. A secon
 those 28 endpoints with 23 buffers and ends at +15.0 ps. Why it takes longer with the chains out
 was not read. eco.tcl now calls the hold repair again while its worst slack stays below its 15 ps
 margin, up to three more times.
+
+The committed flow on the top again (top-place-14 to top-eco-7)
+-----------------------------------------------------------------
+
+With these changes the committed flow (commit 2751434) took the top from top-place-14 through
+the tree (top-cts-5), the route stage (top-route-9), the detailed route (top-droute-4: 0
+violations in seven passes, 60.7 minutes beside other runs, 21.8 GB) and the ECO (top-eco-7).
+On the extracted parasitics before repair, setup is -118.6 ps (TNS -2.02 ns) and hold -66.6 ps,
+against -176.6 ps and -155.9 ps for top-eco-4. No rebuffer chain was left for the ECO to remove,
+and the hold repair met its 15 ps margin in one call (3,168 buffers).
+
+What now leads is new: the core reset synchronizer's output register ``u_core_reset/stage[1]``
+into ``res_valid`` (-118.6 ps) and ``ld_ready`` (-108.3 ps). The synchronizer sits in the south
+channel by its pin, and its clock came from a leaf buffer in the spine over some 215 um of wire,
+178 ps after the mean (1,129.6 ps against 952.0 ps at SS); the port registers' balance in the ECO
+found no clock net near the median there. A clock tap of its own for the three core-clock
+registers in the channel, fed from the trunk's rise beside them, was tried at the tree stage
+(top-cts-6): the top's registers then span 932.0 to 1,035.0 ps (908.0 to 1,109.8 ps), the worst
+clock slew is 63.3 ps (79.3 ps), and at the route stage (top-route-10) res_valid and ld_ready no
+longer lead. But the register that the port budgets count from moved from 952.0 to 1,009.7 ps,
+so the input paths lost about 58 ps (rs_ready into ``u_chal_if/awaited``, -122.5 ps, leads), and
+the core reset's bounded path from its port, which the SDC counts from that same arrival, fails
+by 30.8 ps (by 14.6 ps on top-route-9's database read the same way). The tap is left out of the
+committed flow until it has been routed with the ECO, whose port-register balance moves those
+arrivals.
+
+The kept-wire ECO route stopped twice in its third pass on a pin that had lost its access point
+(DRT-1231, on the SE pins of ``u_tail_unit/read_reg[55]`` and of a register in the tail unit's
+queue), and each retry cleared that pin's net, as eco_route's retry does; each try takes about
+45 minutes to reach that pass.
