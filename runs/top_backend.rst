@@ -865,5 +865,5 @@ queue), and each retry cleared that pin's net, as eco_route's retry does; each t
 45 minutes to reach that pass. The third try routed every changed net among the kept ones with 0
 violations in five passes (63 minutes, 22.1 GB). Three tries cost 2 h 40 min. The top's ECO does
 not yet take off the kept wires over its new cells, as the partition's does (eco_wires.tcl); the
-registers of the two pins that lost their access each have ten or more hold buffers within 1 um
+registers of the two pins that lost their access have 14 and 5 hold buffers within 1 um
 of them in the ECO's database, which fits that cause, but the wires there were not read.
