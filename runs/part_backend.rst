@@ -386,3 +386,9 @@ and the wires of 3,437 more nets over the 2,899 new or resized cells taken off. 
 incremental global route, which in part-eco-2 ended within the session's 2 h 32 min, had not
 ended 2.5 hours after those wires went (beside the top's ECO route and sign-off run), so no
 database of it exists at landing and the kept-wire route has not been tried on it.
+
+The same repairs were started once more (part-eco-4, 3 threads, beside the top's detailed and
+ECO routes), since part-eco-3 had died with its session. After 3 h 55 min they were still in the
+resizer's repairs, past the fresh global route, and the run was stopped so that the top's sign-off
+run could have its cores. No database of it exists, and the kept-wire route has still not been
+tried with the wires over the new cells taken off.

@@ -77,3 +77,4 @@ top-cts-6,working tree after 89c3114 (cts.tcl with a clock tap of its own for th
 top-route-10,working tree after 89c3114 on top-cts-6 (not committed),cru_top,global route and repair (trial),-122.5,-620,-10.9,0,,,"res_valid and ld_ready no longer lead; the port budgets' reference register moved from 952.0 to 1009.7 ps, so rs_ready into u_chal_if/awaited leads (-122.5 ps, its register 147 ps before the reference) and the core reset's max_delay path fails (-30.8 ps; -14.6 ps on top-route-9's database read the same way); left out of the committed flow until routed with its ECO"
 top-droute-4,2751434 droute.tcl on top-route-9 (11 threads),cru_top,detailed route,,,,,0 in 7 passes,,"17075 violations after the first pass (17631 in top-droute-3); 60.7 min beside a CI run and a partition ECO, 21.8 GB peak"
 top-eco-7,2751434 eco_extract.tcl eco.tcl eco_route.tcl on top-droute-4,cru_top,ECO (extraction; repairs; kept-wire route),-118.6,-737,+15.0,,,,"extracted before repair: setup -118.6 ps (u_core_reset/stage[1] to res_valid; its clock 1129.6 ps, 178 ps after the mean, from a leaf in the spine over some 215 um), TNS -2.02 ns, hold -66.6 ps (-176.6, -155.9 ps in top-eco-4); no rebuffer chains left to remove; 15 port-register clock nets delayed (port registers 938.1 to 1129.6 ps after, 3 over 50 ps: the reset synchronizer); 9 slew buffers, 34 cells resized, 3168 hold buffers in one call; after repair at the ECO estimate -118.6 ps, TNS -0.74 ns, hold +15.0 ps; 7835 nets rerouted among 51341 kept; the kept-wire route stopped twice on DRT-1231 in its third pass (SE pins of u_tail_unit/read_reg[55] and of a tail queue register), each retried with that net cleared; the third try routed clean (0 violations in 5 passes, 63 min, 22.1 GB)"
+part-eco-4,2d7f9ad eco.tcl (as part-eco-3; 3 threads) on part-route-1b,cru_part,ECO repairs (stopped),,,,,,,"part-eco-3 again, since it died with its session; still in its repairs (slew repair's RSZ-0075 warnings on table-bank nets) after 3 h 55 min beside the top's ECO route, and stopped to give the top's sign-off run its cores; no database written"

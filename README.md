@@ -8,27 +8,29 @@ point. It is built in ASAP7 for 1.0 GHz at the slow corner as four copies of one
 
 The design is **not signed off**. The RTL and the bench are done. The partition is routed to a
 GDS and its third whole sign-off run (part-signoff-3, on the current RTL) ends SIGNOFF OPEN: every
-check passes but slack, electrical and clocks, which are on the pending list. The top is routed by
-the committed flow (top-place-13 to top-eco-4: port nets kept on M7, the combiner's s0 register
-off rs_ready, port-register clocks balanced, hold and slew repaired, changed nets routed among
-the kept ones with 0 router violations) and written to a GDS with the partitions merged in. Its
-fourth whole sign-off run in every mode (top-signoff-5, figures in runs/signoff.csv) ends SIGNOFF
-FAIL on one item, rtl, which reports differences that the netlist does not have once the scan
-chains are stitched (a tool issue on the pending list, with an own check standing in); it passes
-gate simulation (22 of 22), equivalence, crossings, IR, LVS, DRC, routing, grid and power, and
-meets hold at every corner. Setup (-205.6 ps at SS, from -523.5 ps), slew, clock slew and port
-register skew at TT and FF stay open at the top, and setup, hold, slew and clock slew at the
-partition (see Open items). A whole `make signoff` from a clean checkout has not been run: its stages
-add up to about 11 hours on this machine (partition route about 2 h, top ECO 1 h 15 min, top
-sign-off run 2 to 2.5 h), more than one working session. The RTL is frozen (doc/plan.rst, RTL
-freeze), with two changes since: one to assertions only, and one to the combiner's s0 register,
-which moves rs_ready off a clock-gate enable. Flow changes made after the recorded top layout was
-built (the ECO's removal of chained rebuffer cells, a buffer on each top scan input) have not
-been rebuilt into a layout.
+check passes but slack, electrical and clocks, which are on the pending list. The top is placed
+within its limit (-26.8 ps at global route, top-place-14) and routed by the committed flow of
+commit 2751434 (top-place-14 to top-eco-7: port nets kept on M7, the buffers that repair stacked
+on the port runs removed, the clock tree's buffers kept in the spine, port-register clocks
+balanced, hold and slew repaired, changed nets routed among the kept ones with 0 router
+violations), and written to a GDS with the partitions merged in; build/cru_top holds that layout.
+Its last whole sign-off run in every mode that has ended is top-signoff-5 (figures in
+runs/signoff.csv), on the earlier layout top-eco-4: SIGNOFF FAIL on one item, rtl, which reports
+differences that the netlist does not have once the scan chains are stitched (a tool issue on the
+pending list, with an own check standing in); it passes gate simulation (22 of 22), equivalence,
+crossings, IR, LVS, DRC, routing, grid and power, and meets hold at every corner. Setup (-205.6 ps
+at SS), slew, clock slew and port register skew at TT and FF stay open at the top, and setup,
+hold, slew and clock slew at the partition (see Open items). On the new layout the ECO read
+-118.6 ps setup before repair (from -176.6 ps on top-eco-4) and met hold at its estimate; its
+sign-off run (top-signoff-6) had not ended at this commit. A whole `make signoff` from a clean
+checkout has not been run: its stages add up to about 11 hours on this machine (partition route
+about 2 h, top ECO 1 h 15 min to 3 h, top sign-off run about 2 h), more than one working session.
+The RTL is frozen (doc/plan.rst, RTL freeze), with two changes since: one to assertions only, and
+one to the combiner's s0 register, which moves rs_ready off a clock-gate enable.
 
 ![Placed partition: sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
 
-![Placed top (top-place-13): four partition abstracts around the 80 um spine, the logic at its centre and the memory pairs towards its ends, the north channel left empty, under the M7 to M9 grid](runs/cru_top_place.png)
+![Placed top (top-place-14): four partition abstracts around the 80 um spine, the logic at its centre and the memory pairs towards its ends, the north channel left empty and a column of AHB, reset and clock cells in the south channel, under the M7 to M9 grid](runs/cru_top_place.png)
 
 ## Targets and measured results
 
@@ -137,7 +139,10 @@ figure. In short:
   (part-eco-2d; fixed). Unlike the top's, the partition's kept wires do not come through the first
   pass clean. 2,839 kept nets have M2 wires over the 2,899 cells that the ECO added or resized;
   eco.tcl now takes those wires off as well (flow/cru_part/eco_wires.tcl), which has not been
-  routed yet. The ECO still runs only with `make PART_ECO=1` (runs/part_backend.rst).
+  routed yet: the repairs with it ran twice (part-eco-3, part-eco-4), and neither reached the end
+  of its session's work; the second was stopped in its repairs after 3 h 55 min at 3 threads, to
+  give the top's sign-off run its cores. The ECO still runs only with `make PART_ECO=1`
+  (runs/part_backend.rst).
 - Within the routed partition, sign-off's clock skew figure is 100 ps (part-signoff-3), at the
   100 ps limit that the project's flat skew script applies across instances; the group spread
   above is its cause, and no repair of data paths changes it.
@@ -150,22 +155,26 @@ figure. In short:
   derating; global routing after the tree then had no overflow (9,021 before) and the detailed
   route ended clean in seven passes and 69 minutes (runs/top_backend.rst).
 - Top timing: top-signoff-4's worst input paths came from port nets that left M7 and ran down a
-  channel on M3/M5 beside their neighbours (rs_ready: 8.2 kohm, 58 fF, 426 ps). The flow now keeps
-  them on M7 (pins 8 um clear of the channels, M2 to M6 closed to the global router over the north
-  channel and the die-edge bands, flow/cru_top/port_routes.tcl), the combiner's s0 register no
-  longer takes rs_ready into a clock-gate enable, and the scan chains end towards their pins.
-  top-place-13 reads -55.1 ps at global route. Routed and signed off (top-signoff-5), setup is
-  -205.6 ps at SS (from -523.5 ps), on rs_ready into u_combiner/tail_pending behind 14 rebuffer
-  cells in series that the tree stage's repair left; eco.tcl now removes such chains (-24.4 ps at
-  the ECO's estimate on the same layout, top-eco-5, whose hold repair then stopped at -41.2 ps
-  with only 41 buffers, not understood). The partition scan outputs to the south pins read
-  -243.0 ps. Hold is met at every corner (+4.9 ps).
-- Top slew and clocks (top-signoff-5): 109 slew pins at SS (147 before), worst 0.80 ns at
-  clk_leaf_7/A: the tree buffer that drives it was legalized into the south channel, 367 um away;
-  11 clock pins up to 75.5 ps at TT sit behind it. Port register skew is 37.9 ps or less at SS but
-  66.5 and 75.2 ps at TT and FF on one reset register. scan_in[19] met its first flop without a
-  buffer; place.tcl now adds one. The ECO gives clock-leaf registers more than 60 um from their
-  buffer a buffer of their own (the fabric-clock leaf of top-signoff-4's 61.2 ps).
+  channel on M3/M5 (rs_ready: 8.2 kohm, 58 fF, 426 ps); the flow keeps them on M7
+  (flow/cru_top/port_routes.tcl). top-signoff-5 then led with 14 chained rebuffer cells on
+  rs_ready (-205.6 ps), which the ECO now removes, and with partition scan outputs behind three
+  stacked buffers (-243.0 ps). Repair at the placement estimate stacks buffers on the port runs
+  over the partitions, where no row is; place.tcl and cts.tcl now remove those within 5 um of the
+  port buffer (1,170 in 354 chains at top-place-14: -26.8 ps at global route, from -55.1 ps). On
+  the rebuilt layout (top-eco-7), the leading paths before repair run from the core reset
+  synchronizer's output register to res_valid and ld_ready (-118.6 and -108.3 ps): it sits in the
+  south channel by its pin, and its clock comes 178 ps after the mean over a long leaf wire. A tap
+  of its own for the channel's three core-clock registers (top-cts-6, top-route-10) removes that,
+  but moves the port budgets' reference register 58 ps later, which costs the input paths as much
+  and fails the core reset's bounded port path by 30.8 ps; it is not in the committed flow. The
+  round-sum handshake registers (u_combiner/tail_pending, beat, sending; u_chal_if/awaited) follow
+  at -50 to -75 ps on the route stage's parasitics.
+- Top slew and clocks (top-signoff-5, layout top-eco-4): 109 slew pins at SS, worst 0.80 ns at
+  clk_leaf_7/A, whose tree buffer was legalized into the south channel 367 um away; 11 clock pins up
+  to 75.5 ps at TT sat behind it; port register skew 66.5 and 75.2 ps at TT and FF on
+  u_core_reset/stage[1]; scan_in[19] unbuffered. cts.tcl now moves tree buffers that stand outside
+  the spine to their loads (40 outside it in top-cts-4, 10 in top-cts-5, those of the channel's own
+  registers), and place.tcl buffers every scan input; the rebuilt layout has these.
 - The top's rtl check fails from scan stitching on, on 124 u_combiner.u_operands registers, and
   passes on every database before it, while stitching changes only SI pins, scan_out ports and
   their tie cells (top-rtl-probe-1). It is listed as a tool issue; `make stitch-diff-top`
@@ -174,8 +183,12 @@ figure. In short:
   extracts in a session of its own, since extraction re-encodes the wires that it reads, and keeps
   every untouched wire: on top-droute-2 it routed 9,934 changed nets among 51,473 kept ones with 0
   violations in 57 minutes (top-eco-3), where the whole reroute had left 25 shorts after 64 passes
-  (top-eco-2). It runs by default (`TOP_ECO ?= 1`). The partition's ECO stage has the same
-  structure (`PART_ECO=1`); a trial on part-route-1b was not finished (runs/part_backend.rst).
+  (top-eco-2). It runs by default (`TOP_ECO ?= 1`). On top-droute-4 (top-eco-7) its route stopped
+  twice in the third pass on a pin that had lost its access point (DRT-1231, SE pins of tail-unit
+  registers with hold buffers close by) and routed clean on the third try, 2 h 40 min in all; the
+  top's ECO does not yet take off the kept wires over its new cells, as the partition's does. The
+  partition's ECO stage has the same structure (`PART_ECO=1`); a trial on part-route-1b was not
+  finished (runs/part_backend.rst).
 - The top's crossings check passes in a whole run (top-signoff-4), with the 16 partition scan
   inputs listed for func and bist since top-logic-2. The crossing list names a weakness:
   STATUS.BUSY and LOADED are decoded from the sequencer's state ahead of their synchronizers, so a
