@@ -78,3 +78,5 @@ top-route-10,working tree after 89c3114 on top-cts-6 (not committed),cru_top,glo
 top-droute-4,2751434 droute.tcl on top-route-9 (11 threads),cru_top,detailed route,,,,,0 in 7 passes,,"17075 violations after the first pass (17631 in top-droute-3); 60.7 min beside a CI run and a partition ECO, 21.8 GB peak"
 top-eco-7,2751434 eco_extract.tcl eco.tcl eco_route.tcl on top-droute-4,cru_top,ECO (extraction; repairs; kept-wire route),-118.6,-737,+15.0,,,,"extracted before repair: setup -118.6 ps (u_core_reset/stage[1] to res_valid; its clock 1129.6 ps, 178 ps after the mean, from a leaf in the spine over some 215 um), TNS -2.02 ns, hold -66.6 ps (-176.6, -155.9 ps in top-eco-4); no rebuffer chains left to remove; 15 port-register clock nets delayed (port registers 938.1 to 1129.6 ps after, 3 over 50 ps: the reset synchronizer); 9 slew buffers, 34 cells resized, 3168 hold buffers in one call; after repair at the ECO estimate -118.6 ps, TNS -0.74 ns, hold +15.0 ps; 7835 nets rerouted among 51341 kept; the kept-wire route stopped twice on DRT-1231 in its third pass (SE pins of u_tail_unit/read_reg[55] and of a tail queue register), each retried with that net cleared; the third try routed clean (0 violations in 5 passes, 63 min, 22.1 GB)"
 part-eco-4,2d7f9ad eco.tcl (as part-eco-3; 3 threads) on part-route-1b,cru_part,ECO repairs (stopped),,,,,,,"part-eco-3 again, since it died with its session; still in its repairs (slew repair's RSZ-0075 warnings on table-bank nets) after 3 h 55 min beside the top's ECO route, and stopped to give the top's sign-off run its cores; no database written"
+top-signoff-6,3675005 signoff (layout top-place-14 to top-eco-7 of the flow of 2751434),cru_top,whole signoff run with --record,-185.7,-560,-13.4,,0 judged DRC markers,7376.3 cells,"SIGNOFF OPEN: 25 passed (gatesim 22 of 22; equiv; crossings; IR; DRC; LVS; routing; grid; power; faults); open rtl (the same tool issue: 125 of 6142 registers reported after stitching), slack (setup -95.7 ps ch_data[99] into u_chal_if/raw_data[99], 49 endpoints, TNS -0.56 ns, from -205.6 ps and 188; output setup -185.7 ps u_part2 scan output to scan_out[8], from -243.0 ps; hold -13.4 ps at SS on ch_data[6], 4 to 5 endpoints a corner, from +4.9 ps), electrical (141 slew pins at SS, 135 of them on the port nets over the partitions; from 109), clocks (port register skew 171 ps at SS on u_core_reset/stage[1] alone and 169 ps on the fabric clock's AHB registers in the south channel; 30 clock pins up to 73.2 ps at TT), levels; 2 h 3 min at -j 14, 21.7 GB peak"
+top-own-4,3675005 own checks (make own-checks) on top-signoff-6's outputs,both,make own-checks,-199.7,-41092,-47.5,,,,"stitch-diff-top pass (6173 pins); scan shift 4 partition and 20 top chains pass; scan-inert pass in func and bist (93121 and 140648 macro accesses); four-state pass; SLVT 0.9% flat pass; IR at clock cells 0.989% pass; flat timing fail (func SS setup -199.7 ps u_part2/cmd_op_q[1] to scan_out[8], from -528.6; hold -24.0 ps at SS on ch_data[6]; FF hold -47.5 ps inside the partitions as before); flat clock skew fail (registers 870.8 to 1130.3 ps at SS, from 795 to 1134; 654 ps from the top's clk_en register to a partition's entry gate, from 838); run beside the sign-off run from its parasitics stage"

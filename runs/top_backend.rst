@@ -867,3 +867,65 @@ violations in five passes (63 minutes, 22.1 GB). Three tries cost 2 h 40 min. Th
 not yet take off the kept wires over its new cells, as the partition's does (eco_wires.tcl); the
 registers of the two pins that lost their access have 14 and 5 hold buffers within 1 um
 of them in the ECO's database, which fits that cause, but the wires there were not read.
+
+Fifth whole sign-off run of the top (top-signoff-6)
+-----------------------------------------------------
+
+The whole run on the rebuilt layout (``signoff run signoff/cru_top.toml -j 14 --record``, commit
+3675005, 2 h 3 min, 21.7 GB) ends SIGNOFF OPEN: 25 checks pass, among them gate simulation (22 of
+22), equivalence, crossings, IR, DRC, LVS, routing and the memory fault; rtl, slack, clocks,
+electrical and levels are open, each on the pending list. The rtl check, tried again, reports the
+same registers after stitching (125 of 6,142), and stitch-diff-top passes on this layout's
+stitching.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-signoff-5 (top-eco-4)
+     - top-signoff-6 (top-eco-7)
+   * - setup at SS, worst
+     - -205.6 ps (rs_ready into u_combiner/tail_pending, behind 14 chained rebuffer cells)
+     - -95.7 ps (ch_data[99] into u_chal_if/raw_data[99]: its port net carries 74.6 fF, 328 ps)
+   * - output setup at SS
+     - -243.0 ps (u_part2's scan output to scan_out[8])
+     - -185.7 ps (the same)
+   * - setup endpoints failing at SS, TNS
+     - 188, -8.1 ns
+     - 49, -0.56 ns
+   * - hold, worst
+     - +4.9 ps
+     - -13.4 ps at SS, -6.3 ps at FF (ch_data[6] into u_chal_if/raw_data[6], 4 to 5 endpoints)
+   * - slew pins over at SS
+     - 109, worst 0.80 ns (clk_leaf_7/A)
+     - 141, worst 0.90 ns; 135 of them on the port nets over the partitions
+   * - clock pins over 60 ps at TT
+     - 11, 75.5 ps
+     - 30, 73.2 ps (u_chal_if/raw_data[10])
+   * - port register skew, core clock
+     - 37.9 ps at SS; 66.5 ps at TT, 75.2 ps at FF (u_core_reset/stage[1])
+     - 171 ps at SS, 154 ps at TT, 143 ps at FF (u_core_reset/stage[1] alone)
+   * - port register skew, fabric clock
+     - met
+     - 169 ps at SS against 125 ps (12 of 114, AHB registers in the south channel)
+
+The stacked buffers and the tree's detour through the channel are gone, and setup is better by
+110 ps with a quarter of the failing endpoints. Two things got worse, and both come from this
+session's changes. With the buffers off the input chains, four to five challenge inputs miss hold
+by up to 13.4 ps: the ECO keeps the port nets over the partitions out of repair, and its hold
+repair, which read those paths met at its estimate, does not see the difference. And with the tree
+buffers moved out of the south channel, the registers that stay there (the core reset
+synchronizer, the AHB registers by their pins) now take their clock from leaves in the spine over
+long wires: the reset synchronizer 171 ps after the mean of the port registers, and on the fabric
+clock 169 ps of spread. The channel tap of top-cts-6 is the change aimed at the first; the fabric
+clock's channel registers want the same, or a placement that keeps them out of the channel, and
+neither has been routed.
+
+Own checks on this run's outputs (top-own-4, ``make own-checks``, run beside the sign-off run from
+its parasitics stage): stitch-diff-top, scan shift through the 4 partition and 20 top chains,
+scan-inert in func and bist, the four-state start, the SLVT share (0.9% flat) and the IR at
+clock-tree cells (0.989%) pass. Flat timing fails: func at SS -199.7 ps on u_part2's scan output
+to scan_out[8] (from -528.6 ps), hold -24.0 ps at SS on ch_data[6], and hold -47.5 ps at FF inside
+the partitions as before. Flat clock skew fails: registers 870.8 to 1,130.3 ps at SS (795 to
+1,134 ps before), and 654 ps between the top's clk_en register and a partition's entry gate (838
+ps before).

@@ -14,15 +14,16 @@ commit 2751434 (top-place-14 to top-eco-7: port nets kept on M7, the buffers tha
 on the port runs removed, the clock tree's buffers kept in the spine, port-register clocks
 balanced, hold and slew repaired, changed nets routed among the kept ones with 0 router
 violations), and written to a GDS with the partitions merged in; build/cru_top holds that layout.
-Its last whole sign-off run in every mode that has ended is top-signoff-5 (figures in
-runs/signoff.csv), on the earlier layout top-eco-4: SIGNOFF FAIL on one item, rtl, which reports
-differences that the netlist does not have once the scan chains are stitched (a tool issue on the
-pending list, with an own check standing in); it passes gate simulation (22 of 22), equivalence,
-crossings, IR, LVS, DRC, routing, grid and power, and meets hold at every corner. Setup (-205.6 ps
-at SS), slew, clock slew and port register skew at TT and FF stay open at the top, and setup,
-hold, slew and clock slew at the partition (see Open items). On the new layout the ECO read
--118.6 ps setup before repair (from -176.6 ps on top-eco-4) and met hold at its estimate; its
-sign-off run (top-signoff-6) had not ended at this commit. A whole `make signoff` from a clean
+Its whole sign-off run in every mode (top-signoff-6, figures in runs/signoff.csv) ends SIGNOFF
+OPEN: 25 checks pass, among them gate simulation (22 of 22), equivalence, crossings, IR, LVS, DRC,
+routing, grid and power; rtl, slack, electrical, clocks and levels are open, each on the pending
+list. The rtl check reports differences that the netlist does not have once the scan chains are
+stitched (a tool issue, with an own check standing in). Setup is -95.7 ps at SS (49 endpoints;
+-205.6 ps and 188 endpoints in top-signoff-5 on the earlier layout), output setup -185.7 ps, and
+hold -13.4 ps on four to five challenge inputs (met before); 135 of the 141 slew misses sit on the
+port nets over the partitions, and the clock misses on the registers in the south channel (port register skew
+171 ps on the core reset synchronizer, 169 ps on the AHB registers). Setup, hold, slew and clock
+slew stay open at the partition (see Open items). A whole `make signoff` from a clean
 checkout has not been run: its stages add up to about 11 hours on this machine (partition route
 about 2 h, top ECO 1 h 15 min to 3 h, top sign-off run about 2 h), more than one working session.
 The RTL is frozen (doc/plan.rst, RTL freeze), with two changes since: one to assertions only, and
@@ -36,30 +37,31 @@ one to the combiner's s0 register, which moves rs_ready off a clock-gate enable.
 
 Figures are from the runs named (runs/runs.csv, which gives each run's commit). The partition's
 sign-off figures are from part-signoff-3 on commit cf8ede5 (layout part-route-1b; its figures equal
-part-signoff-2's). The top's sign-off figures are from top-signoff-5 on commit 33d640d, on the layout of
-top-place-13 to top-eco-4 (flow and RTL of commit 5336776); the own scripts' top figures are from
-top-signoff-4 (commit 6fd5979, layout top-droute-2 with top-eco-3) and were not run again.
+part-signoff-2's). The top's sign-off figures are from top-signoff-6 on commit 3675005, on the
+layout of top-place-14 to top-eco-7 (flow of commit 2751434, RTL of 5336776), and the own
+scripts' figures from top-own-4 on that run's outputs, except idle power, whose figure is from
+top-own-3 (top-signoff-4's outputs).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | job cycles, eight claims | 17,000 | 16,653 (2.0% margin) | bench `+test=workload`, signoff bench at both levels | met |
 | partition placed at 1.0 GHz, SS | WNS >= -50 ps | +49.4 ps, TNS 0 | part-place-3 | met |
 | top placed at 1.0 GHz, SS | WNS >= -50 ps | -26.8 ps at global route (TNS -0.34 ns, no overflow; internal path u_combiner/u_operands into u_rs_data), every port path met; -109.0 ps at the placement estimate, which averages wire resistance over all layers and so reads the M7 port runs pessimistic | top-place-14 | met at global route |
-| top routed | no overflow, no router violations | global route after the tree 0 overflow (9,021 before), detailed route 0 violations in seven passes | top-route-7, top-droute-2 | met |
-| setup and hold in every mode, routed | no negative slack | partition: setup -91.7 ps (SS), hold -47.5 ps (FF); top: setup -205.6 ps (SS, rs_ready into u_combiner/tail_pending behind 14 chained rebuffer cells, which the ECO now removes); output setup -243.0 ps (u_part2's scan output to scan_out[8]); 188 endpoints, TNS -8.1 ns (-523.5 ps and 289 endpoints in top-signoff-4), hold met (+4.9 ps at FF) | part-signoff-3, top-signoff-5 | open (top hold met) |
-| flat timing, both levels' netlists and SPEFs | no negative slack | func SS setup -528.6 ps (rs_ready into the combiner's clock-gate enable), FF hold -47.5 ps (4,744 endpoints, all inside the partitions, their own miss; the top's paths meet hold) | own `make flat-timing` on top-signoff-4's outputs (top-own-3) | open |
-| slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 1,200 data pins over, worst 1.29 ns; 3 clock pins at 68.4 ps at TT; top: 109 pins over at SS (147 in top-signoff-4), worst 0.80 ns at clk_leaf_7/A, driven 367 um from a tree buffer legalized into the south channel; 11 clock pins up to 75.5 ps at TT behind it | part-signoff-3, top-signoff-5 | open |
-| layout checks | signoff | partition: all pass; top: placement, macros, grid, routing, LVS (metal traced), power, corners, parasitics and DRC pass | part-signoff-3, top-signoff-5 | met at both levels |
-| RTL to final netlist | signoff rtl | top: fails from scan stitching on (124 u_combiner.u_operands registers reported differing); passes on every database before it; stitching changes only SI pins and scan_out ports (own `make stitch-diff-top`) | top-signoff-5, top-rtl-probe-1 | open: tool issue |
-| gate simulation | all runs, four starts | partition 22 of 22; top 22 of 22 | part-signoff-3, top-signoff-5 | met |
-| scan inputs inert in func and bist (backs the setup false path from scan_in) | same outputs, macro accesses and unloaded chains with scan_in held and random | pass in both modes (86,541 and 133,966 macro accesses) | own `make scan-inert-sim-top` on top-signoff-4's netlists (top-own-3) | met |
-| scan shift through every chain | every bit | 20 chains of the top's final netlist with the partitions' (4,260 bits on the fabric chain) | own `make scan-shift-sim-top` (top-own-3) | met |
-| no unknown control output after reset | four-state | 12 control outputs of cru_top known | own `make four-state-sim-top` (top-own-3) | met |
-| SLVT share | at most 28% of instances | 1.1% of the flat final netlists (1.2% of the top's own cells) | own `make slvt-share` (top-own-3) | met |
-| port register skew (sign-off clocks) | 50 ps | top: 37.9 ps or less at SS; 66.5 ps at TT and 75.2 ps at FF on u_core_reset/stage[1], 2 of 839 over (39.6 ps and 0 over in top-signoff-4) | top-signoff-5 | open |
-| clock skew across instances | 100 ps | flat registers 795 to 1,134 ps at SS; 838 ps from the top's clk_en register to a partition's entry gate | own `make clock-skew` on top-signoff-4's outputs (top-own-3) | open |
+| top routed | no overflow, no router violations | global route after the tree 0 overflow, detailed route 0 violations in seven passes, ECO route 0 violations (third try) | top-route-9, top-droute-4, top-eco-7 | met |
+| setup and hold in every mode, routed | no negative slack | partition: setup -91.7 ps (SS), hold -47.5 ps (FF); top: setup -95.7 ps (SS, ch_data[99] into u_chal_if/raw_data[99]), output setup -185.7 ps (u_part2's scan output to scan_out[8]), 49 endpoints, TNS -0.56 ns (-205.6 ps, 188 endpoints in top-signoff-5); hold -13.4 ps at SS and -6.3 ps at FF on ch_data[6], 4 to 5 endpoints (+4.9 ps before) | part-signoff-3, top-signoff-6 | open |
+| flat timing, both levels' netlists and SPEFs | no negative slack | func SS setup -199.7 ps (u_part2's scan output to scan_out[8]; -528.6 ps in top-own-3), SS hold -24.0 ps on ch_data[6], FF hold -47.5 ps (4,745 endpoints inside the partitions, their own miss) | own `make flat-timing` on top-signoff-6's outputs (top-own-4) | open |
+| slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 1,200 data pins over, worst 1.29 ns; 3 clock pins at 68.4 ps at TT; top: 141 pins over at SS (109 in top-signoff-5), 135 of them on the port nets over the partitions, worst 0.90 ns; 30 clock pins up to 73.2 ps at TT | part-signoff-3, top-signoff-6 | open |
+| layout checks | signoff | partition: all pass; top: placement, macros, grid, routing, LVS (metal traced), power, corners, parasitics and DRC pass | part-signoff-3, top-signoff-6 | met at both levels |
+| RTL to final netlist | signoff rtl | top: reports 125 of 6,142 registers (u_combiner.u_operands) differing from scan stitching on, again on the rebuilt layout; passes on every database before it; stitching changes only SI pins and scan_out ports (own `make stitch-diff-top`, 6,173 pins, top-own-4) | top-signoff-6, top-rtl-probe-1 | open: tool issue |
+| gate simulation | all runs, four starts | partition 22 of 22; top 22 of 22 | part-signoff-3, top-signoff-6 | met |
+| scan inputs inert in func and bist (backs the setup false path from scan_in) | same outputs, macro accesses and unloaded chains with scan_in held and random | pass in both modes (93,121 and 140,648 macro accesses) | own `make scan-inert-sim-top` on top-signoff-6's netlists (top-own-4) | met |
+| scan shift through every chain | every bit | 20 chains of the top's final netlist with the partitions', and the partition's 4 | own `make scan-shift-sim` (top-own-4) | met |
+| no unknown control output after reset | four-state | 12 control outputs of cru_top and 4 of cru_part known | own `make four-state-sim` (top-own-4) | met |
+| SLVT share | at most 28% of instances | 0.9% of the flat final netlists (0.6% of the top's own cells) | own `make slvt-share` (top-own-4) | met |
+| port register skew (sign-off clocks) | 50 ps (core), 125 ps (fabric) | top: core clock 171 ps at SS, 154 ps at TT, 143 ps at FF on u_core_reset/stage[1] alone (1 of 839), the reset synchronizer in the south channel; fabric clock 169 ps at SS (12 of 114, AHB registers in the south channel) | top-signoff-6 | open |
+| clock skew across instances | 100 ps | flat registers 870.8 to 1,130.3 ps at SS (795 to 1,134 ps in top-own-3); 654 ps from the top's clk_en register to a partition's entry gate | own `make clock-skew` on top-signoff-6's outputs (top-own-4) | open |
 | static IR, top's own drop | 1.1% | VDD 0.98%, VSS 1.09% (7.6 mV) with bumps at 50 um, feed points on the three straps of its net under each 16 um pad | top-signoff-4 | met |
-| static IR at clock-tree cells | 2% at 1.25 x virus power | 0.989% (u_part3 leaf buffer on VDD, 2.4 mV own and 4.6 mV of top grid) | own `make ir-clock-cells` on top-signoff-4's power (top-own-3) | met |
+| static IR at clock-tree cells | 2% at 1.25 x virus power | 0.989% (5,194 clock cells, each rail alone) | own `make ir-clock-cells` on top-signoff-6's power (top-own-4) | met |
 | idle standard-cell power | 15% of full load | 4.28% (3.792 mW idle against 88.565 mW with the workload's activity, TT, macros out) | own `make idle-power` on the final databases of top-signoff-4 (top-own-3) | met |
 | memory BIST on every macro | passes in final-netlist simulation | passes on both levels' final netlists (`+test=mbist`) | part-signoff-3, top-signoff-4 | met |
 | partition cells | estimate 26,000, ceiling 52,000 | 57,039 at MULTS = 3 | ORFS synthesis | over the estimate |
@@ -169,12 +171,16 @@ figure. In short:
   and fails the core reset's bounded port path by 30.8 ps; it is not in the committed flow. The
   round-sum handshake registers (u_combiner/tail_pending, beat, sending; u_chal_if/awaited) follow
   at -50 to -75 ps on the route stage's parasitics.
-- Top slew and clocks (top-signoff-5, layout top-eco-4): 109 slew pins at SS, worst 0.80 ns at
-  clk_leaf_7/A, whose tree buffer was legalized into the south channel 367 um away; 11 clock pins up
-  to 75.5 ps at TT sat behind it; port register skew 66.5 and 75.2 ps at TT and FF on
-  u_core_reset/stage[1]; scan_in[19] unbuffered. cts.tcl now moves tree buffers that stand outside
-  the spine to their loads (40 outside it in top-cts-4, 10 in top-cts-5, those of the channel's own
-  registers), and place.tcl buffers every scan input; the rebuilt layout has these.
+- Top slew and clocks: top-signoff-5 (layout top-eco-4) had 109 slew pins at SS, worst 0.80 ns at
+  clk_leaf_7/A, whose tree buffer was legalized into the south channel 367 um away, and 11 clock
+  pins up to 75.5 ps at TT behind it. cts.tcl now moves tree buffers that stand outside the spine
+  to their loads (40 outside it in top-cts-4, 10 in top-cts-5), and place.tcl buffers every scan
+  input. On the rebuilt layout (top-signoff-6) 135 of 141 slew pins are on the port nets over the
+  partitions, which the ECO keeps out of repair (worst 0.90 ns), 30 clock pins reach 73.2 ps at TT,
+  and the registers left in the south channel take their clock from leaves in the spine over long
+  wires: port register skew 171 ps at SS on the core reset synchronizer and 169 ps on the fabric
+  clock's AHB registers. The hold misses on four to five challenge inputs (-13.4 ps) follow from
+  removing the stacked buffers, since the ECO keeps those port nets out of repair.
 - The top's rtl check fails from scan stitching on, on 124 u_combiner.u_operands registers, and
   passes on every database before it, while stitching changes only SI pins, scan_out ports and
   their tie cells (top-rtl-probe-1). It is listed as a tool issue; `make stitch-diff-top`
@@ -193,11 +199,12 @@ figure. In short:
   inputs listed for func and bist since top-logic-2. The crossing list names a weakness:
   STATUS.BUSY and LOADED are decoded from the sequencer's state ahead of their synchronizers, so a
   decode glitch can reach STATUS for one fabric cycle.
-- Own checks on the routed levels (top-own-3, on top-signoff-4's netlists, parasitics and power):
-  scan shift through all 20 top chains, the four-state start, the scan-input check, the SLVT share,
-  the IR at clock-tree cells and the idle ratio (4.28%) pass; flat clock skew (registers 795 to
-  1,134 ps at SS, and 838 ps between the top's clk_en register and a partition's entry gate) and
-  flat timing fail, as listed in signoff/pending.
+- Own checks on the routed levels (top-own-4, `make own-checks` on top-signoff-6's netlists,
+  parasitics and power): stitch-diff-top, scan shift through all 20 top chains and the partition's
+  4, the four-state start, the scan-input check, the SLVT share and the IR at clock-tree cells pass;
+  flat clock skew (registers 870.8 to 1,130.3 ps at SS, and 654 ps between the top's clk_en
+  register and a partition's entry gate) and flat timing fail, as listed in signoff/pending. The
+  idle-power figure is top-own-3's (4.28%).
 - RTL freeze is declared at commit a7ee975 (doc/plan.rst, RTL freeze); coverage stays in CI. Two
   changes since: cc9fbad holds the partition's assertions until its first reset, for the top's
   gate simulations from random start states (it drives no logic), and the combiner's s0 register
