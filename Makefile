@@ -79,7 +79,7 @@ $(eval $(call stamp,$(PART)/cts.stamp,$(PART)/3_place.odb $(PART_FLOW)/cts.tcl $
 $(PART)/4_cts.odb: $(PART)/cts.stamp
 	$(call PART_RUN,cts)
 
-$(eval $(call stamp,$(PART)/route.stamp,$(PART)/4_cts.odb $(PART_FLOW)/route.tcl $(PART_FLOW)/clock_balance.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
+$(eval $(call stamp,$(PART)/route.stamp,$(PART)/4_cts.odb $(PART_FLOW)/route.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
 $(PART)/5_route.odb: $(PART)/route.stamp
 	$(call PART_RUN,route)
 

@@ -1,7 +1,7 @@
 # cru_part clock groups: measure each clock gate's group of registers and macros on the session's
-# parasitics, and delay every group that comes early at its own root. Sourced by route.tcl (on the
-# global route's parasitics, before the detailed route) and clock_eco.tcl (on the routed
-# database's extracted parasitics).
+# parasitics, and delay every group that comes early at its own root. Sourced by clock_eco.tcl, on
+# the routed database's extracted parasitics. route.tcl sourced it on the global route's
+# parasitics until part-route-4, where those parasitics overstated the groups' spread.
 
 # The root of a clock pin's group: the clock pin of the gate that it hangs from, or for the entry
 # gate's own tree, the input of the first cell below the root drive
@@ -85,10 +85,6 @@ proc add_clock_delay {load master_name tag} {
 # root, as many as its distance over the stage delay (measured on each pass's cells for the next),
 # in up to four passes. Returns the number of cells added.
 proc balance_clock_groups {tag} {
-  set delay_cell BUFx4_ASAP7_75t_L
-  # Arrivals are in the session's units (ps)
-  set stage_delay 20.0
-  set target ""
   set added 0
   set delay_cell BUFx4_ASAP7_75t_L
   # Arrivals are in the session's units (ps)

@@ -228,27 +228,39 @@ proc chain_tail {chain} {
   return $bterm
 }
 
-# The flops of a chain in order. Repair may have put buffers on the longer hops, which the walk
-# goes through.
+# The flops of a chain in order. Repair may have put buffers on the longer hops, and a flop whose
+# QN also feeds logic may reach its successor's SI behind one of several buffers (part-place-5b:
+# chain 3 of 1,324 flops ended after 673 when the walk took the buffer towards u_bist's logic), so
+# each hop searches every buffer below the net for the one SI pin.
+proc next_in_chain {start} {
+  set nets [list $start]
+  set seen [dict create]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} { lappend found $inst }
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    utl::error FLW 14 "[llength $found] scan inputs behind net [$start getName]"
+  }
+  return [lindex $found 0]
+}
+
 proc chain_flops {chain} {
   set flops {}
   set net [chain_head $chain]
-  while {1} {
-    set next ""
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next $inst }
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} { set buffer $inst }
-    }
-    if {$next ne ""} {
-      lappend flops $next
-      set net [[$next findITerm QN] getNet]
-    } elseif {$buffer ne ""} {
-      set net [[$buffer findITerm Y] getNet]
-    } else {
-      break
-    }
+  while {[set next [next_in_chain $net]] ne ""} {
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
   }
   return $flops
 }
@@ -302,6 +314,19 @@ for {set chain 0} {$chain < 4} {incr chain} {
   puts "scan: chain $chain of [llength $order] flops in [dict size $groups] clock groups"
 }
 close $chain_file
+detailed_placement
+estimate_parasitics -placement
+
+# The restitched chains hop between clock groups, and their tails reach the scan_out buffers
+# from wherever a group ends: on part-cts-6 that left 18 pins over the slew limit, on SI pins and
+# output buffers. Slew and capacitance are repaired again on the routed-signal estimate of
+# place.tcl (twice the platform's capacitance a micron, M2's resistance), then the estimates go
+# back to the platform's, with the clock on M5.
+set_wire_rc -signal -resistance 4.62311E-02 -capacitance 3.46646E-01
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
 detailed_placement
 estimate_parasitics -placement
 

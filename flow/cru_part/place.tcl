@@ -13,9 +13,12 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
-# Global placement, without synthesis' buffers
+# Global placement, without synthesis' buffers. Routability-driven: with the timing-driven
+# placement alone the logic crowded the band's middle under the gap between the two inner table
+# columns, where part-route-3b's global route left 199 of its 253 units of overflow in a 40 um
+# square (x 120 to 160 um, y 40 to 80 um).
 remove_buffers
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.60
 
 # Scan chains. The flops are split by x into four stripes of equal count, one chain each. A chain
 # climbs the west half of its stripe in rows 2.7 um high and comes down the east half, so that it
@@ -87,17 +90,32 @@ close $chain_file
 buffer_ports -inputs -outputs
 
 # Repair of slew and capacitance, then setup at the slow corner, then what the timing moves
-# left. A 10% margin on slew and capacitance covers what legalization adds afterwards. Wires over
-# 80 um are buffered whatever their estimate: on the routed partition (part-signoff-3) the 1,200
-# slew misses sat on 457 nets, most of 80 to 240 um and 4 to 9 loads behind BUFx2, BUFx3 or
-# INVx4, which the estimate had passed; routed, on M2 and M3, such a net carries about twice the
-# estimate's capacitance (u_table_bank/net13396: 83.5 fF over 236 um).
+# left. A 10% margin on slew and capacitance covers what legalization adds afterwards.
+# Slew and capacitance are repaired on a wire estimate of routed signal nets: on the routed
+# partition (part-signoff-3) the 1,200 slew misses sat on 457 nets, most of 80 to 240 um and 4 to
+# 9 loads behind BUFx2, BUFx3 or INVx4, which the platform's estimate had passed; routed, on M2
+# and M3, such a net carries about twice that estimate's capacitance (u_table_bank/net13396:
+# 83.5 fF over 236 um, 0.35 fF/um against 0.17). The repair therefore takes twice the platform's
+# capacitance a micron and M2's resistance. Buffering every wire over 80 um instead
+# (part-place-4, 4,430 buffers on 3,967 nets) left 253 units of overflow at global route
+# (part-route-3b). Timing repair keeps the platform's estimate.
+proc routed_signal_estimate {} {
+  set_wire_rc -signal -resistance 4.62311E-02 -capacitance 3.46646E-01
+}
+proc platform_estimate {} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+routed_signal_estimate
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 80
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
+platform_estimate
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 80
+routed_signal_estimate
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+platform_estimate
 
 # Detailed placement
 detailed_placement

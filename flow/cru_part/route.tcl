@@ -35,27 +35,22 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The clock groups, which cts.tcl balanced on the placement estimate, spread by 65 ps once routed
-# (part-skew-probe: the gated groups, hanging from the tree's long first wires, came late), which
-# gave both the hold misses into the late groups and the read-data setup misses into the early
-# ones. They are balanced again here on the global route's parasitics, where a delay cell costs no
-# detailed rerouting; setup is repaired after that on the same parasitics (the late groups lose the
-# useful skew that they had, part-clock-eco-1), then hold with a margin for the detailed route.
+# Setup is repaired on the global route's parasitics, as in part-route-1, whose detailed route
+# then ended clean. The clock groups are not balanced again here, nor is hold repaired: on these
+# parasitics the tree reads 100 to 300 ps slower than the placement estimate that cts.tcl
+# balanced it on, with its groups 207.6 ps apart (part-route-4: 680 to 888 ps, against 585 ps and
+# 30 ps at the tree), where the routed and extracted part-route-1b had them 64 ps apart (621 to
+# 685 ps, part-skew-probe). A balance on them (on part-route-3b's global route,
+# part-balance-probe-1) added 369 delay cells and left the groups 778 to 990 ps, further apart
+# than before, and a hold repair would follow the same overstated skew. The balance stays for the
+# extracted parasitics in clock_eco.tcl.
 # repair_design is left out: after global routing it spent over 20 minutes in its wire-length
-# search without a message. Slew and capacitance were repaired at placement, with long wires
-# buffered, and the sign-off electrical check judges them on the routed design. The global route
-# follows every change.
-source [file dirname [info script]]/clock_balance.tcl
+# search without a message. Slew and capacitance were repaired at placement and after the tree on
+# an estimate of routed wires, and the sign-off electrical check judges them on the routed design.
+# The global route follows every change. No parasitics are estimated between the incremental
+# route's start and end: there, repair_timing stopped with EST-0104 (part-route-4).
 global_route -start_incremental
-balance_clock_groups grt
-detailed_placement
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion \
