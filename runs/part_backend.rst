@@ -423,3 +423,50 @@ no gain from them (their nets had no routes yet) and added 129,219, and the run 
 clock_balance.tcl now keeps the measured stage delay to 15 to 40 ps and a group to 8 cells a
 pass; that has not been run. The overflow says that the long-wire buffering at placement costs
 the partition's routing more than it was expected to, which the next route must weigh.
+
+Routability and the global route's clock (part-place-5 to part-route-5)
+-----------------------------------------------------------------------
+
+part-route-3b's overflow sat in one place: 199 of its 253 units lay in a 40 um square in the
+middle of the band (x 120 to 160 um, y 40 to 80 um), under the gap between the two inner table
+columns, where the e_data and p_data wires of both sides meet the challenge and sum pins. The
+placement had been timing-driven only; the global placer's log shows no routability pass. Two
+changes went into place.tcl together:
+
+- ``global_placement -timing_driven -routability_driven``: the placer inflated cells in crowded
+  bins by 4,867 um2 (+60%).
+- Slew and capacitance are repaired on an estimate of routed wires (0.347 fF/um, twice the
+  platform's, the figure measured on u_table_bank/net13396, and M2's resistance) instead of
+  buffering every wire over 80 um; timing repair keeps the platform's estimate. The repair found
+  1,964 slew misses and put 3,612 buffers on 1,955 nets (the 80 um rule: 3,583 on 2,831 long
+  wires and 1,215 more after setup repair, part-place-5b).
+
+part-place-5 read +11.6 ps setup and +15.2 ps hold at the estimate, 33,935 um2. Its tree
+(part-cts-6) left 18 pins over the slew limit: the restitching by clock group makes SI hops across
+groups and brings the chain tails to their scan_out buffers from wherever a group ends, after the
+last slew repair. cts.tcl now repairs slew once more after the restitching on the same estimate
+(part-cts-7: 48 slew and 6 capacitance misses, 141 buffers, 0 slew pins at the end; +0.1 ps setup,
++20.0 ps hold, 4,695 hold buffers). On the 80 um placement the restitching stopped (part-cts-6b,
+FLW-0013, chain 3 traced to 673 flops): a flop's QN net fed both its successor's SI and, through
+another buffer, u_bist's logic, and the walk took the wrong buffer. It now searches every buffer
+below the net for the one SI pin.
+
+The global route (part-route-4, on part-cts-7) ended with no overflow in its 30 passes and in
+17 minutes; with the 80 um rule on the same routability-driven placement it left 31 units
+(part-route-4c), so both changes count. On its parasitics the setup slack was -376.9 ps and hold
+-108.4 ps, and the clock groups, 30.5 ps apart at the tree around 585 ps, read 680 to 888 ps.
+The routed and extracted part-route-1b had had them 64 ps apart (621 to 685 ps, part-skew-probe),
+so the global route's parasitics overstate the tree by 100 to 300 ps and its spread threefold.
+The balance on them does not converge: on part-route-4 it added 404 delay cells, and on
+part-route-3b's global route (part-balance-probe-1) 369 cells moved every group 180 to 250 ps
+later (778.5 to 990.2 ps). Its next step, repair_timing, then stopped with EST-0104, since
+parasitics had been estimated inside the incremental global route. route.tcl of 37da349 goes back
+to part-route-1's order (repair_timing -setup inside the incremental route, no estimate there)
+and leaves out the balance and the hold repair at global route; clock_eco.tcl keeps the balance
+for extracted parasitics.
+
+part-route-5 (route.tcl of 37da349 on part-cts-7, 8 threads): the same global route (0 overflow),
+then setup repair on 2,587 endpoints (1,584 cells resized, 1,247 of them to a faster threshold
+voltage, 176 buffers, 19 clones) to -43.7 ps (TNS -0.80 ns) on the global route's parasitics;
+hold stays at -108.4 ps there, on wr_data inputs into wr_data_q (the port paths; not read further
+at this stage); 168 pins over the slew limit on the global route's parasitics.

@@ -93,3 +93,17 @@ top-route-12,af06789 route.tcl on top-cts-8,cru_top,global route and repair,-113
 top-enable-probe-1,af06789 eco_clock.tcl on top-route-12's global route,cru_top,clock ECO probe,,,,,,,"port registers 969.7 to 1066.9 ps, 5 early nets delayed; the clk_en register moved to clknet_3_3__leaf_clk_tap_regs: gating slack -81.6 to +18.3 ps, its input slack 240.5 to 155.2 ps; measured on global-route parasitics, no database written"
 top-eco-8,af06789 eco.tcl and eco_route.tcl (10 threads) on top-droute-4,cru_top,ECO (repairs; kept-wire route),-118.6,,+15.0,,0 in 4 passes,,"the SDC read again after the clock changes chose another reference register (u_combiner/g_slot[2].u_s0/q[66] for q[103]); 3160 hold buffers; 7819 changed nets and the wires of 5788 more over 4890 new or resized cells taken off; route 17937, 1054, 516, 10, 0 violations, 66 min, 21.8 GB, no DRT-1231 (top-eco-7: three tries, 2 h 40 min); not taken to the final stage"
 part-route-3b,af06789 route.tcl (non-default rules off) on part-cts-5 (8 threads),cru_part,global route and clock balance (stopped),-589.2,,-228.4,253,,,"30 congestion passes in one round (51 rules taken off first), 253 units of overflow left (M5 144, M4 54; 10 in part-route-1 without the long-wire buffers); at global route -589.2 ps setup, -228.4 ps hold; clock groups 146.8 ps apart (target 742.3 ps); the balance's first pass added 151 delay cells, its second measured almost no gain and added 129,219, and the run was stopped; clock_balance.tcl now keeps the stage delay to 15 to 40 ps and a group to 8 cells a pass (not run)"
+top-rtl-retry-2,c0e51f9 (top-signoff-6 layout; signoff 1.6d),cru_top,signoff run --only rtl,,,,,,,"the same 125 of 6142 registers reported as differing (124 of u_combiner.u_operands and u_ld_if.ready_q); the check now states that it compares with scan_en and test_mode at 0 and names u_ld_if._1456_ and _1457_ as final-netlist registers without a partner; 2 min 15 s; the tool row stays"
+part-place-5,working tree of 37da349 place.tcl (8 threads; synthesis and floorplan of part-place-4),cru_part,global and detailed placement,+11.6,0,+15.2,not routed,,33935,"routability-driven global placement (4867 um2 of inflation, +60%); slew repair on a routed-wire estimate (0.347 fF/um, M2 resistance) in place of the 80 um rule: 1964 slew misses, 3612 buffers in 1955 nets and 255 resized, then 28 buffers in 16 nets after setup repair"
+part-place-5b,part-place-5 with the 80 um rule in place of the routed-wire estimate (4 threads),cru_part,global and detailed placement,+8.2,0,+15.2,not routed,,33760,"diagnostic: routability-driven placement with every wire over 80 um buffered (2831 and 1215 long wires; 4798 buffers)"
+part-cts-6,af06789 cts.tcl on part-place-5,cru_part,clock tree,+0.1,0,+20.0,,,34477,"86 delay cells (group means 93.8 to 30.5 ps apart); scan restitched by group; 4685 hold buffers; 18 pins over the slew limit on restitched SI hops and scan_out buffers, not repaired by the stage"
+part-cts-6b,af06789 cts.tcl on part-place-5b,cru_part,clock tree (stopped),,,,,,,"FLW-0013: chain 3 traced to 673 of 1322 flops; the walk took the buffer of a QN net towards u_bist's logic; rerun with the walk of 37da349 (every buffer below the net searched) it passed"
+part-cts-7,37da349 cts.tcl on part-place-5,cru_part,clock tree,+0.1,0,+20.0,,,34501,"slew repaired again after the restitching on the routed-wire estimate (48 slew and 6 capacitance misses, 141 buffers): 0 slew pins at the stage's end; 4695 hold buffers; 7 min 30 s"
+part-route-4,af06789 route.tcl (non-default rules off; balance of f870fb3) on part-cts-7 (8 threads),cru_part,global route and clock balance (stopped by error),-376.9,,-108.4,0,,,"0 overflow in 30 passes (253 in part-route-3b); clock groups 680 to 888 ps on the global route's parasitics (585 ps and 30.5 ps apart at the tree); the balance added 404 delay cells (spread 207.6 to 91.6 ps) and read -334.9 / -222.9 ps; repair_timing then stopped with EST-0104 (parasitics estimated inside the incremental route); 17 min 19 s"
+part-route-4b,af06789 route.tcl on part-cts-6,cru_part,global route and clock balance (stopped by error),-307.2,,-175.4,0,,,"0 overflow; the balance added 477 cells (spread 254.8 to 98.7 ps) and read -499.3 / -266.2 ps; EST-0104 in repair_timing"
+part-route-4c,f870fb3 route.tcl on part-cts-6b (80 um rule; 4 threads),cru_part,global route (stopped by error),-421.4,,-205.2,31,,,"diagnostic: with routability-driven placement the 80 um rule leaves 31 units of overflow (M5 23 M4 7 M2 1) where the routed-wire estimate leaves 0; stopped with EST-0005 in the balance"
+part-balance-probe-1,f870fb3 clock_balance.tcl on part-route-3b's global route (2 threads),cru_part,clock balance probe,-540.4,-152402,-226.6,,,,"bounded balance: 151 and 218 delay cells in two passes (stage delay 25.3 ps), then none; after the incremental route every group moved later (means 778.5 to 990.2 ps, from 595.5 to 742.3): the balance on global-route parasitics does not converge and was taken out of route.tcl"
+part-route-5,37da349 route.tcl on part-cts-7 (8 threads),cru_part,global and detailed route,-43.7,-804,-108.4,0,0 after 6 passes (28610 after the first),,"global route as part-route-4 (0 overflow); setup repair inside the incremental route on 2587 endpoints (1584 resized, 1247 of them to a faster threshold voltage; 176 buffers; 19 clones); figures at global route after repair; 168 slew pins there; detailed route 54 min, 35.2 GB; stage 83 min, 36.1 GB peak; fill 978901 filler cells; the stage wrote its database and then stopped on text appended to its script while it ran (route.tcl was edited in the run's copy; the edit was to a comment only)"
+part-final-5,37da349 final.tcl and GDS merge on part-route-5,cru_part,final database and GDS,,,,,,,"final 57 s; GDS 21 s; views one corner a session (slow 106 s, typical 101 s, fast 94 s); build/cru_part now holds this layout"
+part-signoff-4,37da349 (part-route-5 layout; -j 8),cru_part,whole signoff run with --record,-94.2,-22910,-93.8,,0 judged DRC markers,,"SIGNOFF OPEN: 25 passed (gatesim 22 of 22; equiv; rtl; crossings; DRC; LVS; IR; routing); open slack (setup -94.2 ps at SS on u_fold/w_lo[59] into an SRAM's write data, 1619 endpoints; hold -93.8 ps at FF on wr_data_q[95] into u_fold/w_lo[95], 871 endpoints), electrical (210 slew pins at SS from 1200, worst 0.572 ns), clocks (14 clock pins over 60 ps at TT, worst 424 ps at u_fold/w_lo[95]; port register skew 75.7 ps at SS on u_eval/s2[3]); 55 min 27 s, 10.9 GB peak"
+part-clock-sink-probe-1,37da349 6_final.odb of part-route-5,cru_part,distance of every clock sink from its driver,,,,,,,"45 registers 40 to 119 um from the buffer that clocks them: u_fold/w_lo[31] [63] [95] [127] (the group's reset flops) 79 to 119 um; 4 x 5 u_queue value registers and others 45 to 55 um; 4980 within 10 um"

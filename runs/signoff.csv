@@ -1,17 +1,17 @@
 name,figure,value
 cru_part,bench_job_cycles,16653
-cru_part,cell_area_um2,8645.04
+cru_part,cell_area_um2,9448.96
 cru_part,core_area_um2,67745.7
 cru_part,die_area_um2,68874.8
 cru_part,excepted_endpoints,0
 cru_part,exceptions,3
-cru_part,hold_slack_ns,-0.047478
+cru_part,hold_slack_ns,-0.093824
 cru_part,period_ns,1
-cru_part,power_mw,57.6134
-cru_part,setup_slack_ns,-0.09174
-cru_part,synth_cells,57023
+cru_part,power_mw,58.0767
+cru_part,setup_slack_ns,-0.09421
+cru_part,synth_cells,57102
 cru_part,timed_endpoints,44982
-cru_part,wire_length_um,1.12869e+06
+cru_part,wire_length_um,1.1102e+06
 cru_top,bench_job_cycles,16653
 cru_top,cell_area_um2,7376.33
 cru_top,core_area_um2,322204

@@ -6,76 +6,80 @@ rounds of sumcheck in the degree-4 extension of the Mersenne-31 field, to evalua
 point. It is built in ASAP7 for 1.0 GHz at the slow corner as four copies of one hardened partition
 (`cru_part`, sixteen 64x256 SRAMs each) around a spine of top logic (`cru_top`, four 128x64 SRAMs).
 
-The design is **not signed off**. The RTL and the bench are done. The partition is routed to a
-GDS and its third whole sign-off run (part-signoff-3, on the current RTL) ends SIGNOFF OPEN: every
-check passes but slack, electrical and clocks, which are on the pending list. The top is placed
-within its limit (-26.8 ps at global route, top-place-14) and routed by the committed flow of
-commit 2751434 (top-place-14 to top-eco-7: port nets kept on M7, the buffers that repair stacked
-on the port runs removed, the clock tree's buffers kept in the spine, port-register clocks
-balanced, hold and slew repaired, changed nets routed among the kept ones with 0 router
-violations), and written to a GDS with the partitions merged in; build/cru_top holds that layout.
-Its whole sign-off run in every mode (top-signoff-6, figures in runs/signoff.csv) ends SIGNOFF
-OPEN: 25 checks pass, among them gate simulation (22 of 22), equivalence, crossings, IR, LVS, DRC,
-routing, grid and power; rtl, slack, electrical, clocks and levels are open, each on the pending
-list. The rtl check reports differences that the netlist does not have once the scan chains are
-stitched (a tool issue, with an own check standing in). Setup is -95.7 ps at SS (49 endpoints;
--205.6 ps and 188 endpoints in top-signoff-5 on the earlier layout), output setup -185.7 ps, and
-hold -13.4 ps on four to five challenge inputs (met before); 135 of the 141 slew misses sit on the
-port nets over the partitions, and the clock misses on the registers in the south channel (port register skew
-171 ps on the core reset synchronizer, 169 ps on the AHB registers). Setup, hold, slew and clock
-slew stay open at the partition (see Open items). A whole `make signoff` from a clean
-checkout has not been run: its stages add up to about 11 hours on this machine (partition route
-about 2 h, top ECO 1 h 15 min to 3 h, top sign-off run about 2 h), more than one working session.
-The RTL is frozen (doc/plan.rst, RTL freeze), with two changes since: one to assertions only, and
-one to the combiner's s0 register, which moves rs_ready off a clock-gate enable.
+The design is **not signed off**. The RTL and the bench are done. The figures below come from
+commit 37da349 for the partition and from the layouts named for the top.
 
-The flow of commit af06789 changes both levels after those layouts were built, and neither level
-has been routed with it: at the top, the south channel is cleared of the top's logic, output port
-buffers over the partitions are sized up, the reset ports are bounded from the port, the ECO moves
-the partition-enable register to an earlier clock, takes off kept wires over its new cells and
-reads its SDC again (judged at global route and in one ECO run, top-place-15 to top-eco-8,
-runs/top_backend.rst); at the partition, wires over 80 um are buffered at placement and the clock
-groups are balanced again at global route (part-place-4 to part-route-3, runs/part_backend.rst).
-The layouts in build/ and the sign-off figures below are still those of the earlier flow. The
-committed partition flow has therefore not yet produced a routed partition, and `make signoff`
-from a clean checkout would be its first route.
+The partition is routed to a GDS by the committed flow of commit 37da349 (part-place-5 to
+part-route-5: routability-driven placement, slew repair on an estimate of routed wires, setup
+repair at global route with no overflow, detailed route with 0 violations), and its whole
+sign-off run on that layout (part-signoff-4, in runs/signoff.csv) ends SIGNOFF OPEN: 25 checks
+pass, among them gate simulation (22 of 22), equivalence, rtl, crossings, DRC, LVS, IR and
+routing; slack, electrical and clocks are open, each on the pending list. Setup is -94.2 ps at SS
+(1,619 endpoints), hold -93.8 ps at FF (871 endpoints), 210 data pins are over the slew limit
+(1,200 on the earlier layout), and 14 clock pins are over the clock slew limit, the worst on a
+register that hangs 119 um from the buffer that clocks it. build/cru_part holds this layout and
+its views.
 
-![Placed partition: sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
+The top's figures are still those of its last whole run, top-signoff-6, on the top built by the
+flow of commit 2751434 around the earlier partition layout (part-route-1b): SIGNOFF OPEN, 25 checks
+pass, among them gate simulation (22 of 22), equivalence, crossings, IR, LVS, DRC, routing, grid
+and power; rtl, slack, electrical, clocks and levels are open, each on the pending list. Setup is
+-95.7 ps at SS (49 endpoints), output setup -185.7 ps, hold -13.4 ps on four to five challenge
+inputs; 135 of the 141 slew misses sit on the port nets over the partitions, and the clock misses
+on the registers in the south channel (port register skew 171 ps on the core reset synchronizer,
+169 ps on the AHB registers). The rtl check reports differences that the netlist does not have
+once the scan chains are stitched (a tool issue, with an own check standing in; tried again with
+signoff 1.6d, top-rtl-retry-2). The top flow of commit af06789 (south channel cleared, output port
+buffers sized up, reset ports bounded from the port, the enable register moved early, kept wires
+over the ECO's new cells taken off) was judged at global route and in one ECO run
+(top-place-15 to top-eco-8, runs/top_backend.rst); the top is being rebuilt by it on the new
+partition views, and no figure of that rebuild is in this README yet.
+
+A whole `make signoff` from a clean checkout has not been run: its stages add up to about 9 to 11
+hours on this machine (partition route 83 minutes, partition sign-off run 55 minutes at -j 8, top
+detailed route about 70 minutes, top ECO 1 to 3 hours, top sign-off run about 2 hours), more than
+one working session. The RTL is frozen (doc/plan.rst, RTL freeze), with two changes since: one to
+assertions only, and one to the combiner's s0 register, which moves rs_ready off a clock-gate
+enable.
+
+![Placed partition (part-place-5): sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
 
 ![Placed top (top-place-14): four partition abstracts around the 80 um spine, the logic at its centre and the memory pairs towards its ends, the north channel left empty and a column of AHB, reset and clock cells in the south channel, under the M7 to M9 grid](runs/cru_top_place.png)
 
 ## Targets and measured results
 
 Figures are from the runs named (runs/runs.csv, which gives each run's commit). The partition's
-sign-off figures are from part-signoff-3 on commit cf8ede5 (layout part-route-1b; its figures equal
-part-signoff-2's). The top's sign-off figures are from top-signoff-6 on commit 3675005, on the
-layout of top-place-14 to top-eco-7 (flow of commit 2751434, RTL of 5336776), and the own
-scripts' figures from top-own-4 on that run's outputs, except idle power, whose figure is from
-top-own-3 (top-signoff-4's outputs).
+sign-off figures are from part-signoff-4 on commit 37da349 (layout part-route-5, the committed
+flow's; part-signoff-3 on the earlier layout part-route-1b is in runs/runs.csv). The top's sign-off
+figures are from top-signoff-6 on commit 3675005, on the layout of top-place-14 to top-eco-7 (flow
+of commit 2751434, RTL of 5336776, around part-route-1b's views), and the own scripts' figures from
+top-own-4 on that run's outputs, except idle power, whose figure is from top-own-3
+(top-signoff-4's outputs). The flat figures (flat timing, clock skew across instances) therefore
+contain the earlier partition layout.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | job cycles, eight claims | 17,000 | 16,653 (2.0% margin) | bench `+test=workload`, signoff bench at both levels | met |
-| partition placed at 1.0 GHz, SS | WNS >= -50 ps | +49.4 ps, TNS 0 | part-place-3 | met |
+| partition placed at 1.0 GHz, SS | WNS >= -50 ps | +11.6 ps, TNS 0 (hold +15.2 ps) | part-place-5 | met |
 | top placed at 1.0 GHz, SS | WNS >= -50 ps | -26.8 ps at global route (TNS -0.34 ns, no overflow; internal path u_combiner/u_operands into u_rs_data), every port path met; -109.0 ps at the placement estimate, which averages wire resistance over all layers and so reads the M7 port runs pessimistic | top-place-14 | met at global route |
 | top routed | no overflow, no router violations | global route after the tree 0 overflow, detailed route 0 violations in seven passes, ECO route 0 violations (third try) | top-route-9, top-droute-4, top-eco-7 | met |
-| setup and hold in every mode, routed | no negative slack | partition: setup -91.7 ps (SS), hold -47.5 ps (FF); top: setup -95.7 ps (SS, ch_data[99] into u_chal_if/raw_data[99]), output setup -185.7 ps (u_part2's scan output to scan_out[8]), 49 endpoints, TNS -0.56 ns (-205.6 ps, 188 endpoints in top-signoff-5); hold -13.4 ps at SS and -6.3 ps at FF on ch_data[6], 4 to 5 endpoints (+4.9 ps before) | part-signoff-3, top-signoff-6 | open |
+| setup and hold in every mode, routed | no negative slack | partition: setup -94.2 ps (SS, 1,619 endpoints), hold -93.8 ps (FF, 871 endpoints); top: setup -95.7 ps (SS, ch_data[99] into u_chal_if/raw_data[99]), output setup -185.7 ps (u_part2's scan output to scan_out[8]), 49 endpoints, TNS -0.56 ns (-205.6 ps, 188 endpoints in top-signoff-5); hold -13.4 ps at SS and -6.3 ps at FF on ch_data[6], 4 to 5 endpoints (+4.9 ps before) | part-signoff-4, top-signoff-6 | open |
 | flat timing, both levels' netlists and SPEFs | no negative slack | func SS setup -199.7 ps (u_part2's scan output to scan_out[8]; -528.6 ps in top-own-3), SS hold -24.0 ps on ch_data[6], FF hold -47.5 ps (4,745 endpoints inside the partitions, their own miss) | own `make flat-timing` on top-signoff-6's outputs (top-own-4) | open |
-| slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 1,200 data pins over, worst 1.29 ns; 3 clock pins at 68.4 ps at TT; top: 141 pins over at SS (109 in top-signoff-5), 135 of them on the port nets over the partitions, worst 0.90 ns; 30 clock pins up to 73.2 ps at TT | part-signoff-3, top-signoff-6 | open |
-| layout checks | signoff | partition: all pass; top: placement, macros, grid, routing, LVS (metal traced), power, corners, parasitics and DRC pass | part-signoff-3, top-signoff-6 | met at both levels |
+| slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 210 data pins over at SS (1,200 on the earlier layout), worst 0.572 ns; 14 clock pins over at TT, worst 424 ps (u_fold/w_lo[95], 119 um from its clock driver); top: 141 pins over at SS (109 in top-signoff-5), 135 of them on the port nets over the partitions, worst 0.90 ns; 30 clock pins up to 73.2 ps at TT | part-signoff-4, top-signoff-6 | open |
+| layout checks | signoff | partition: all pass; top: placement, macros, grid, routing, LVS (metal traced), power, corners, parasitics and DRC pass | part-signoff-4, top-signoff-6 | met at both levels |
 | RTL to final netlist | signoff rtl | top: reports 125 of 6,142 registers (u_combiner.u_operands) differing from scan stitching on, again on the rebuilt layout; passes on every database before it; stitching changes only SI pins and scan_out ports (own `make stitch-diff-top`, 6,173 pins, top-own-4) | top-signoff-6, top-rtl-probe-1 | open: tool issue |
-| gate simulation | all runs, four starts | partition 22 of 22; top 22 of 22 | part-signoff-3, top-signoff-6 | met |
+| gate simulation | all runs, four starts | partition 22 of 22; top 22 of 22 | part-signoff-4, top-signoff-6 | met |
 | scan inputs inert in func and bist (backs the setup false path from scan_in) | same outputs, macro accesses and unloaded chains with scan_in held and random | pass in both modes (93,121 and 140,648 macro accesses) | own `make scan-inert-sim-top` on top-signoff-6's netlists (top-own-4) | met |
 | scan shift through every chain | every bit | 20 chains of the top's final netlist with the partitions', and the partition's 4 | own `make scan-shift-sim` (top-own-4) | met |
 | no unknown control output after reset | four-state | 12 control outputs of cru_top and 4 of cru_part known | own `make four-state-sim` (top-own-4) | met |
 | SLVT share | at most 28% of instances | 0.9% of the flat final netlists (0.6% of the top's own cells) | own `make slvt-share` (top-own-4) | met |
-| port register skew (sign-off clocks) | 50 ps (core), 125 ps (fabric) | top: core clock 171 ps at SS, 154 ps at TT, 143 ps at FF on u_core_reset/stage[1] alone (1 of 839), the reset synchronizer in the south channel; fabric clock 169 ps at SS (12 of 114, AHB registers in the south channel) | top-signoff-6 | open |
+| port register skew (sign-off clocks) | 50 ps (core), 125 ps (fabric) | partition: 75.7 ps at SS, 69.3 ps at TT, 65.6 ps at FF (u_eval/s2[3] early; 3 to 22 of 567); top: core clock 171 ps at SS, 154 ps at TT, 143 ps at FF on u_core_reset/stage[1] alone (1 of 839), the reset synchronizer in the south channel; fabric clock 169 ps at SS (12 of 114, AHB registers in the south channel) | part-signoff-4, top-signoff-6 | open |
 | clock skew across instances | 100 ps | flat registers 870.8 to 1,130.3 ps at SS (795 to 1,134 ps in top-own-3); 654 ps from the top's clk_en register to a partition's entry gate | own `make clock-skew` on top-signoff-6's outputs (top-own-4) | open |
 | static IR, top's own drop | 1.1% | VDD 0.98%, VSS 1.09% (7.6 mV) with bumps at 50 um, feed points on the three straps of its net under each 16 um pad | top-signoff-4 | met |
 | static IR at clock-tree cells | 2% at 1.25 x virus power | 0.989% (5,194 clock cells, each rail alone) | own `make ir-clock-cells` on top-signoff-6's power (top-own-4) | met |
 | idle standard-cell power | 15% of full load | 4.28% (3.792 mW idle against 88.565 mW with the workload's activity, TT, macros out) | own `make idle-power` on the final databases of top-signoff-4 (top-own-3) | met |
-| memory BIST on every macro | passes in final-netlist simulation | passes on both levels' final netlists (`+test=mbist`) | part-signoff-3, top-signoff-4 | met |
-| partition cells | estimate 26,000, ceiling 52,000 | 57,039 at MULTS = 3 | ORFS synthesis | over the estimate |
+| memory BIST on every macro | passes in final-netlist simulation | passes on both levels' final netlists (`+test=mbist`) | part-signoff-4, top-signoff-4 | met |
+| partition cells | estimate 26,000, ceiling 52,000 | 57,102 at MULTS = 3 | ORFS synthesis (part-signoff-4) | over the estimate |
 | top cells (own) | estimate 15,000, ceiling 30,000 | 44,226 in the synthesized netlist of top-signoff-2 (44,234 with 41,052 without buffers and ties at top-place-4; tail unit's multiplier at MULTS = 1) | ORFS synthesis, top-signoff-2 | over the ceiling, under the size check's 45,000 |
 | coverage, lines and branches | 90% | pass at both levels | signoff coverage | met |
 | mutants | 26 of 30, 14 of 20 | pass at both levels | signoff mutants | met, survivors listed below |
@@ -136,45 +140,41 @@ Python module and Python 3. The reference model uses the standard library alone.
 Everything that a whole sign-off run fails now is listed in signoff/pending with its reason and
 figure. In short:
 
-- The partition (part-route-1b) has had three whole sign-off runs; the third (part-signoff-3,
-  --record, on the current RTL, 1 h 47 min at -j 4) ends SIGNOFF OPEN. It passes everything but
-  slack (setup -91.7 ps at SS, hold -47.5 ps at FF), electrical (1,200 data pins over the slew
-  limit) and clocks (three clock pins 8 ps over 60 ps at TT). The clock groups that cts.tcl
-  balances to 12 ps on the placement estimate spread from 621 to 685 ps at SS once routed
-  (part-skew-probe, scripts/clock_groups.tcl), which gives both the hold misses and the SRAM
-  read-data setup misses; balancing them again on the global route's parasitics is the next change
-  to the partition's route stage, not yet run. The partition's ECO stage now has the top's three
-  sessions. Its repairs ran on part-route-1b (part-eco-2: 202 slew buffers, 501 cells resized,
-  2,288 hold buffers, 5,619 nets to reroute, 2 h 32 min at 3 threads), but its kept-wire detailed
-  route has not ended: two tries were stopped by memory, one died with a session after two passes
-  (47,881 and 9,974 violations), and the fourth stopped 67 minutes in, in its third pass (8,745),
-  on a pin without access (DRT-1231), whose retry then failed on the escapes in the pin's name
-  (part-eco-2d; fixed). Unlike the top's, the partition's kept wires do not come through the first
-  pass clean. 2,839 kept nets have M2 wires over the 2,899 cells that the ECO added or resized;
-  eco.tcl now takes those wires off as well (flow/cru_part/eco_wires.tcl), which has not been
-  routed yet: the repairs with it ran twice (part-eco-3, part-eco-4), and neither reached the end
-  of its session's work; the second was stopped in its repairs after 3 h 55 min at 3 threads, to
-  give the top's sign-off run its cores. The ECO still runs only with `make PART_ECO=1`
-  (runs/part_backend.rst).
-- Within the routed partition, sign-off's clock skew figure is 100 ps (part-signoff-3), at the
-  100 ps limit that the project's flat skew script applies across instances; the group spread
-  above is its cause, and no repair of data paths changes it.
-- Changes of commit af06789 that no routed run has measured: the partition's clock-group balance
-  and setup and hold repair at global route (its first route stage, part-route-3, looped in the
-  global router's non-default-rule rounds for 2 h 50 min and was stopped; route.tcl now takes the
-  rules off first; with them off, part-route-3b left 253 units of overflow, read -589.2 ps at
-  global route and was stopped when the balance added 129,219 delay cells, which clock_balance.tcl
-  now bounds), its long-wire buffering at placement (4,430 buffers, part-place-4), and at the
-  top the cleared south channel (-22.8 ps at global route, top-place-17), the reset ports' bound,
-  the enable register's move (top-enable-probe-1, on global-route parasitics only) and the ECO's
-  second SDC read. Whether the ECO's reference choice removes the challenge inputs' hold misses
-  of top-signoff-6 is not known. On top-route-12 the partition-enable (clk_en) gating check missed
-  by 81.6 ps at global route because the tree put its register on a late leaf; the ECO now moves
-  it, which only a routed run will confirm.
-- The recorded partition layout (part-route-1b) was built on part-cts-3. The committed cts.tcl
-  restitches the scan chains by clock group (part-cts-4), so a clean rebuild gives a partition with
-  other chain orders and fewer hold buffers, which has not been routed to the end yet
-  (part-route-2 was stopped). Its scan chain list must be the one written with its netlist.
+- The partition routed by the committed flow (part-route-5) has had one whole sign-off run
+  (part-signoff-4, --record, 55 min at -j 8, 10.9 GB), which ends SIGNOFF OPEN on slack, electrical
+  and clocks. The flow of commit 37da349 removed the global route's overflow (253 units in
+  part-route-3b, 0 in part-route-4 and part-route-5) by routability-driven placement and by
+  repairing slew on an estimate of routed wires rather than buffering every wire over 80 um (which
+  alone still left 31 units, part-route-4c), and cut the slew misses from 1,200 to 210. What stays
+  open and why:
+  - Hold (-93.8 ps at FF) and setup (-94.2 ps at SS): the clock groups, balanced on the placement
+    estimate at the tree, spread once routed, with the gated groups late, and no stage repairs
+    timing on routed parasitics. Balancing the groups at global route was tried and taken out: the
+    global route's parasitics put the tree 100 to 300 ps later than the placement estimate and its
+    groups 207.6 ps apart (the routed and extracted part-route-1b: 64 ps), and the balance on them
+    did not converge (part-route-4, part-balance-probe-1). The partition's ECO stage (repairs on
+    extracted parasitics, a kept-wire route) exists behind `make PART_ECO=1`, but none of its four
+    runs finished within a session (part-eco-1 to part-eco-4, runs/part_backend.rst), and the
+    balance on extracted parasitics (`make clock-eco-part`) has not been routed.
+  - 45 registers hang 40 to 119 um from the buffer that clocks them (part-clock-sink-probe-1): the
+    tree builder puts a gated group's registers on its branches by position, and the four reset
+    flops of u_fold's lo group (w_lo[31], [63], [95], [127]) lie about 100 um from the rest. w_lo[95]
+    gets its clock 140 ps late with a 424 ps edge: the worst hold path, the worst clock slew, and
+    sign-off's clock skew figure of 261 ps (100 ps in part-signoff-3). Moving such registers next to
+    their clock driver after the tree is being tried; it is not in the committed flow.
+  - Slew: 210 data pins at SS, worst 0.572 ns, on table-bank nets that placement repaired on the
+    routed-wire estimate; the repair on extracted parasitics is the ECO stage's.
+  - Port register skew 75.7 ps at SS against 50 ps, on three early eval registers (u_eval/s2).
+- The partition's route stage reads its hold at global route (-108.4 ps on part-route-5, on the
+  wr_data port paths) but does not repair it, since those parasitics overstate the tree; the
+  tree's own hold repair (20 ps margin, 4,695 buffers) is all that the committed flow gives.
+- Top changes of commit af06789 that no routed and signed-off top has measured yet: the cleared
+  south channel (-22.8 ps at global route, top-place-17), the output port buffers sized up, the
+  reset ports' bound, the enable register's move (top-enable-probe-1, on global-route parasitics
+  only) and the ECO's second SDC read. Whether they remove the challenge inputs' hold misses and
+  the south-channel port register skew of top-signoff-6 is not known. On top-route-12 the
+  partition-enable (clk_en) gating check missed by 81.6 ps at global route because the tree put its
+  register on a late leaf; the ECO now moves it, which only a routed run will confirm.
 - The top's spine was widened to 80 um and its memory pairs moved to x 95 and 430 um, since the
   busiest cut of the spine carries about 1,850 nets against 1,638 tracks of a 60 um spine after
   derating; global routing after the tree then had no overflow (9,021 before) and the detailed
