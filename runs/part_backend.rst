@@ -470,3 +470,32 @@ then setup repair on 2,587 endpoints (1,584 cells resized, 1,247 of them to a fa
 voltage, 176 buffers, 19 clones) to -43.7 ps (TNS -0.80 ns) on the global route's parasitics;
 hold stays at -108.4 ps there, on wr_data inputs into wr_data_q (the port paths; not read further
 at this stage); 168 pins over the slew limit on the global route's parasitics.
+
+The detailed route ended with 0 violations after six passes (28,610, 4,837, 3,807, 127, 5, 0) in
+54 minutes at 35.2 GB; the whole stage took 83 minutes and 36.1 GB. Final, GDS and the three
+views (one corner a session) took under seven minutes, and build/cru_part now holds this layout.
+
+part-signoff-4 (whole run on part-route-5, --record, -j 8, 55 min 27 s, 10.9 GB) ends SIGNOFF OPEN
+with 25 checks passed and slack, electrical and clocks open:
+
+- slew: 210 data pins over 320 ps at SS (1,200 in part-signoff-3), worst 0.572 ns at
+  u_table_bank/wire16371/A; 14 clock pins over 60 ps at TT, worst 424 ps at u_fold/w_lo[95]/CLK;
+- setup -94.2 ps at SS (u_fold/w_lo[59] into g_shard[3]'s write data; 1,619 endpoints, -22.9 ns);
+- hold -93.8 ps at FF, -79.1 ps at SS (wr_data_q[95] into u_fold/w_lo[95]; 871 endpoints at FF);
+- port register skew 75.7 ps at SS on u_eval/s2[3] (3 of 567), clock skew figure 261 ps.
+
+The worst hold path reads the cause directly: w_lo[95]'s clock leaves clkbuf_4_12_0 of u_fold's
+lo tree with 9 loads and 54.5 fF and reaches the register 140 ps later with a 420 ps edge. The
+register sits at x 55 um, its branch buffer and its seven other loads at x 167 to 177 um: the tree
+builder hung it on a branch by position although placement had put it 119 um from the rest of its
+group. It was there from placement on (3_place.odb), so nothing after the tree moved it. A count on
+the final database (part-clock-sink-probe-1) finds 45 registers 40 to 119 um from their clock
+driver: the four reset flops of u_fold's lo group (w_lo[31], [63], [95], [127]) 79 to 119 um, and
+groups of u_queue value registers (bits 124 to 129 of each entry) and others 45 to 55 um; 4,980 of
+5,294 are within 10 um. A trial of cts.tcl that moves every register more than 40 um from its
+clock driver next to it after the tree (part-cts-8, not committed) moved 29 registers (+4.9 ps
+setup, +19.9 ps hold at the tree). At global route (part-route-6g) it read worse on both counts:
+-82.4 ps setup after repair (part-route-5: -43.7 ps) and -150.1 ps hold, on u_ctrl/prep_action
+into the moved u_queue value registers (part-route-5: -108.4 ps). The worst hold misses sit on the moved
+registers themselves, and the move was not taken into the flow; the far registers
+need a branch of their own from the group's gate instead, which has not been written.

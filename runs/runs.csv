@@ -107,3 +107,9 @@ part-route-5,37da349 route.tcl on part-cts-7 (8 threads),cru_part,global and det
 part-final-5,37da349 final.tcl and GDS merge on part-route-5,cru_part,final database and GDS,,,,,,,"final 57 s; GDS 21 s; views one corner a session (slow 106 s, typical 101 s, fast 94 s); build/cru_part now holds this layout"
 part-signoff-4,37da349 (part-route-5 layout; -j 8),cru_part,whole signoff run with --record,-94.2,-22910,-93.8,,0 judged DRC markers,,"SIGNOFF OPEN: 25 passed (gatesim 22 of 22; equiv; rtl; crossings; DRC; LVS; IR; routing); open slack (setup -94.2 ps at SS on u_fold/w_lo[59] into an SRAM's write data, 1619 endpoints; hold -93.8 ps at FF on wr_data_q[95] into u_fold/w_lo[95], 871 endpoints), electrical (210 slew pins at SS from 1200, worst 0.572 ns), clocks (14 clock pins over 60 ps at TT, worst 424 ps at u_fold/w_lo[95]; port register skew 75.7 ps at SS on u_eval/s2[3]); 55 min 27 s, 10.9 GB peak"
 part-clock-sink-probe-1,37da349 6_final.odb of part-route-5,cru_part,distance of every clock sink from its driver,,,,,,,"45 registers 40 to 119 um from the buffer that clocks them: u_fold/w_lo[31] [63] [95] [127] (the group's reset flops) 79 to 119 um; 4 x 5 u_queue value registers and others 45 to 55 um; 4980 within 10 um"
+part-cts-8,37da349 cts.tcl with registers more than 40 um from their clock driver moved next to it (not committed; 4 threads) on part-place-5,cru_part,clock tree,+4.9,,+19.9,,,,"29 registers moved after the tree; 86 delay cells; 4656 hold buffers"
+part-route-6g,37da349 route.tcl up to the global route's database on part-cts-8 (4 threads beside the top's detailed route),cru_part,global route and setup repair,-82.4,-2942,-150.1,0,,,"0 overflow; -296.0 ps before repair (part-route-5: -376.9); after repair -82.4 ps, TNS -2.94 ns (part-route-5: -43.7 ps, -0.80 ns); hold -150.1 ps on u_ctrl/prep_action into the moved u_queue value registers (part-route-5: -108.4 ps); worse at global route on both counts, so the move was not taken into the flow"
+top-place-18,37da349 (top flow of af06789) on part-final-5's views (make final-top in build),cru_top,global and detailed placement,-19.0,-100,,0,,,"figures at global route; 1158 stacked buffers removed from 351 port chains; 188 output port buffers sized to BUFx12f; 7 min 38 s"
+top-cts-9,37da349 on top-place-18,cru_top,clock tree,-189.5,-17097,+9.8,,,,"7 min 13 s; the slack is the stage's own estimate after its repairs"
+top-route-13,37da349 on top-cts-9,cru_top,global route and repair,-145.3,-6449,-58.9,0,,,"-223.1 ps before the route stage's repair; 4 min 35 s; on the global route after repair (sta probe): -138.3 ps on the BIST fail bits from u_part1 (the new view gives 1055.9 ps from core_clk to mbist_fail[9]) into u_ahb_regs/bist_fail under the 1000 ps bound, -75.7 ps on u_part0's clk_en gating check, -68.0 to -40.4 ps on the round-sum handshake registers"
+top-droute-5,37da349 on top-route-13 (11 threads),cru_top,detailed route,,,,,0 after 8 passes (17407 after the first),,"53 min 25 s, 21.6 GB"

@@ -161,7 +161,9 @@ figure. In short:
     flops of u_fold's lo group (w_lo[31], [63], [95], [127]) lie about 100 um from the rest. w_lo[95]
     gets its clock 140 ps late with a 424 ps edge: the worst hold path, the worst clock slew, and
     sign-off's clock skew figure of 261 ps (100 ps in part-signoff-3). Moving such registers next to
-    their clock driver after the tree is being tried; it is not in the committed flow.
+    their clock driver after the tree was tried and read worse at global route (part-cts-8,
+    part-route-6g: setup -82.4 ps, hold -150.1 ps against -43.7 and -108.4 ps); a branch of their
+    own from the group's gate has not been written.
   - Slew: 210 data pins at SS, worst 0.572 ns, on table-bank nets that placement repaired on the
     routed-wire estimate; the repair on extracted parasitics is the ECO stage's.
   - Port register skew 75.7 ps at SS against 50 ps, on three early eval registers (u_eval/s2).
