@@ -32,8 +32,10 @@ once the scan chains are stitched (a tool issue, with an own check standing in; 
 signoff 1.6d, top-rtl-retry-2). The top flow of commit af06789 (south channel cleared, output port
 buffers sized up, reset ports bounded from the port, the enable register moved early, kept wires
 over the ECO's new cells taken off) was judged at global route and in one ECO run
-(top-place-15 to top-eco-8, runs/top_backend.rst); the top is being rebuilt by it on the new
-partition views, and no figure of that rebuild is in this README yet.
+(top-place-15 to top-eco-8, runs/top_backend.rst); on the new partition views the top has
+been rebuilt by it up to the detailed route (top-place-18 to top-droute-5: no overflow, 0 router
+violations, -145.3 ps at global route after repair, led by the BIST fail bits from a partition
+under their 1,000 ps bound), and its ECO and sign-off run have not ended (runs/top_backend.rst).
 
 A whole `make signoff` from a clean checkout has not been run: its stages add up to about 9 to 11
 hours on this machine (partition route 83 minutes, partition sign-off run 55 minutes at -j 8, top
