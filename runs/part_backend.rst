@@ -497,5 +497,10 @@ clock driver next to it after the tree (part-cts-8, not committed) moved 29 regi
 setup, +19.9 ps hold at the tree). At global route (part-route-6g) it read worse on both counts:
 -82.4 ps setup after repair (part-route-5: -43.7 ps) and -150.1 ps hold, on u_ctrl/prep_action
 into the moved u_queue value registers (part-route-5: -108.4 ps). The worst hold misses sit on the moved
-registers themselves, and the move was not taken into the flow; the far registers
-need a branch of their own from the group's gate instead, which has not been written.
+registers themselves, and the move was not taken into the flow; a second trial
+(part-cts-9, not committed) gave each far register a BUFx4 of its own, fed from the net above its
+clock driver and placed at the register. At global route (part-route-7g) hold improved to
+-91.1 ps, but setup after repair fell to -311.8 ps: one of those registers, u_table_bank/e_pick[2],
+now got its clock at 850.8 ps over the long branch and launched late into the e_data registers.
+Neither trial is in the flow; a far register needs a branch balanced against its group, which has
+not been written.

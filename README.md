@@ -164,8 +164,10 @@ figure. In short:
     gets its clock 140 ps late with a 424 ps edge: the worst hold path, the worst clock slew, and
     sign-off's clock skew figure of 261 ps (100 ps in part-signoff-3). Moving such registers next to
     their clock driver after the tree was tried and read worse at global route (part-cts-8,
-    part-route-6g: setup -82.4 ps, hold -150.1 ps against -43.7 and -108.4 ps); a branch of their
-    own from the group's gate has not been written.
+    part-route-6g: setup -82.4 ps, hold -150.1 ps against -43.7 and -108.4 ps); a buffer of their
+    own fed from the net above their driver made one of them launch late (part-cts-9,
+    part-route-7g: setup -311.8 ps at global route); a branch balanced against the group has not
+    been written.
   - Slew: 210 data pins at SS, worst 0.572 ns, on table-bank nets that placement repaired on the
     routed-wire estimate; the repair on extracted parasitics is the ECO stage's.
   - Port register skew 75.7 ps at SS against 50 ps, on three early eval registers (u_eval/s2).
