@@ -113,5 +113,5 @@ top-place-18,37da349 (top flow of af06789) on part-final-5's views (make final-t
 top-cts-9,37da349 on top-place-18,cru_top,clock tree,-189.5,-17097,+9.8,,,,"7 min 13 s; the slack is the stage's own estimate after its repairs"
 top-route-13,37da349 on top-cts-9,cru_top,global route and repair,-145.3,-6449,-58.9,0,,,"-223.1 ps before the route stage's repair; 4 min 35 s; on the global route after repair (sta probe): -138.3 ps on the BIST fail bits from u_part1 (the new view gives 1055.9 ps from core_clk to mbist_fail[9]) into u_ahb_regs/bist_fail under the 1000 ps bound, -75.7 ps on u_part0's clk_en gating check, -68.0 to -40.4 ps on the round-sum handshake registers"
 top-droute-5,37da349 on top-route-13 (11 threads),cru_top,detailed route,,,,,0 after 8 passes (17407 after the first),,"53 min 25 s, 21.6 GB"
-part-cts-9,37da349 cts.tcl with a BUFx4 of its own for each register more than 40 um from its clock driver, fed from the net above that driver and placed at the register (not committed; 4 threads) on part-place-5,cru_part,clock tree,-0.3,,+19.9,,,,"29 registers given a buffer; 86 delay cells; 4646 hold buffers"
+part-cts-9,"37da349 cts.tcl with a BUFx4 of its own for each register more than 40 um from its clock driver, fed from the net above that driver and placed at the register (not committed; 4 threads) on part-place-5",cru_part,clock tree,-0.3,,+19.9,,,,"29 registers given a buffer; 86 delay cells; 4646 hold buffers"
 part-route-7g,37da349 route.tcl up to the global route's database on part-cts-9 (4 threads beside the top's ECO),cru_part,global route and setup repair,-311.8,-3729,-91.1,0,,,"0 overflow; -547.2 ps before repair; after repair -311.8 ps (part-route-5: -43.7 ps), led by u_table_bank/e_pick[2], one of the far registers, whose clock now arrives at 850.8 ps over the long branch; hold -91.1 ps (part-route-5: -108.4 ps); not taken into the flow"
