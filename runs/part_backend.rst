@@ -504,3 +504,51 @@ clock driver and placed at the register. At global route (part-route-7g) hold im
 now got its clock at 850.8 ps over the long branch and launched late into the e_data registers.
 Neither trial is in the flow; a far register needs a branch balanced against its group, which has
 not been written.
+
+The clock groups on the routed partition, and the ECO's repairs on it (part-clock-probe-1 to 3, part-eco-5)
+-----------------------------------------------------------------------------------------------------------
+
+Three timing probes read part-route-5 with its extracted SPEF at the slow and fast corners and the
+flow's SDC (scripts outside the repository; their outputs went with the build folder, and the
+figures here are those that the sessions printed):
+
+- part-clock-probe-1: the clock groups' mean arrivals at SS. The free registers read 851.9 ps
+  (813 to 901), the gated groups 747 to 872 ps, u_fold's lo group 866.4 ps (w_lo[95] alone
+  1,018.0 ps), and the SRAM gates 632 to 772 ps: 240 ps from first to last, against 24 ps on the
+  placement estimate that cts.tcl balanced them on. The worst setup path of part-signoff-4 reads it
+  directly: u_fold/w_lo[59], clocked at 851.7 ps through three balance cells and an ICGx1 with a
+  235 ps edge, writes an SRAM of g_shard[3] clocked at 603 ps, through two hold buffers that the
+  tree stage put on the data path. Taking out the three balance cells above u_fold's lo gate
+  brought that group to 783 ps, setup from -94.2 to -75.6 ps (TNS -22.9 to -21.8 ns) and hold from
+  -93.8 to -87.7 ps.
+- part-clock-probe-2: every group brought towards the median of the group means (770.3 ps) instead
+  of the latest group (part-clock-eco-1): 24 balance cells out of the late groups and 56 BUFx4 at
+  the roots of the early ones. Setup misses fell from 1,618 endpoints (1,204 of them SRAM write
+  data) to 478 and TNS from -22.9 to -9.1 ns, with -91.4 ps left on SRAM read paths into p_data;
+  hold misses from 883 endpoints to 705 (TNS -35.5 ns). The hold misses before it sat on the
+  port registers wr_data_q (262) and chal_data_q (125), the multiplier's operand registers (236),
+  the queue entries (183) and six fold registers.
+- part-clock-probe-3: the port registers' hold misses at FF are real ones: the port registers sit
+  on the free tree, which is wire-heavy and arrives at 577 ps at FF, against the budgets'
+  reference register. The flow's session, with both corners loaded, takes u_fold/w_hi[16]
+  (437.5 ps at FF) as reference for every budget; sign-off, one corner at a time, takes
+  u_queue/head_data[67] at SS, u_fold/w_lo[11] at TT and u_queue/g_entry[0].value[67] at FF
+  (about 460 ps), so the flow reads the port holds about 23 ps more pessimistic than sign-off
+  does (chal_data_q[10]: -39.6 ps with sign-off's reference). Separate references for -min and
+  -max (set_input_delay -add_delay) do not work: OpenSTA keeps one input delay a pin and clock
+  edge, and the last one read serves both. The flow SDC is unchanged; the 23 ps stays a known
+  weakness of the flow's timing, which puts some hold buffers on port paths that sign-off would
+  pass.
+
+part-eco-5 ran the ECO's repairs on part-route-5 with one change to eco.tcl, the closing
+incremental global route with -allow_congestion as at the top (part-eco-3 had hung there without
+it): extraction 46 s, repairs 26 minutes at 8 threads and 6.2 GB. On the SPEF the session read
+-94.2 ps of setup and -93.8 ps of hold, as part-signoff-4 did. It buffered three far clock leaves,
+mended 98 slew misses, repaired setup on 2,148 endpoints to +10.0 ps (719 cells resized, 575 of
+them only to another threshold voltage; 16 clones) and hold on 1,062 endpoints (-87.2 ps, TNS
+-37.2 ns) to -23.7 ps (TNS -0.18 ns) with about 5,300 hold buffers (area +1.2%), leaving 10,441
+nets to reroute and the wires of 4,544 more over new cells. Its route was not run: the partition's
+detailed route needs about 35 GB alone, and the top's sign-off run (top-signoff-7) held the
+machine. Its second variant (part-eco-6) was stopped by the end of the session before it wrote
+anything, and the build folder, with part-route-5, part-eco-5's database and the new top, did not
+come back to the next session; the partition was rebuilt from a clean checkout (part-*-6 below).

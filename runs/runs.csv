@@ -115,3 +115,10 @@ top-route-13,37da349 on top-cts-9,cru_top,global route and repair,-145.3,-6449,-
 top-droute-5,37da349 on top-route-13 (11 threads),cru_top,detailed route,,,,,0 after 8 passes (17407 after the first),,"53 min 25 s, 21.6 GB"
 part-cts-9,"37da349 cts.tcl with a BUFx4 of its own for each register more than 40 um from its clock driver, fed from the net above that driver and placed at the register (not committed; 4 threads) on part-place-5",cru_part,clock tree,-0.3,,+19.9,,,,"29 registers given a buffer; 86 delay cells; 4646 hold buffers"
 part-route-7g,37da349 route.tcl up to the global route's database on part-cts-9 (4 threads beside the top's ECO),cru_part,global route and setup repair,-311.8,-3729,-91.1,0,,,"0 overflow; -547.2 ps before repair; after repair -311.8 ps (part-route-5: -43.7 ps), led by u_table_bank/e_pick[2], one of the far registers, whose clock now arrives at 850.8 ps over the long branch; hold -91.1 ps (part-route-5: -108.4 ps); not taken into the flow"
+top-eco-9,37da349 (top flow of af06789) eco_extract.tcl eco.tcl eco_route.tcl final and GDS on top-droute-5,cru_top,ECO (extraction; repairs; kept-wire route); final; GDS,-151.4,-6340,-30.0,,0 router violations,,"extracted before repair: setup -166.7 ps (u_part1's clk_en gating check), hold -44.4 ps; the enable register moved to an earlier clock net (gating slack -166.7 to -71.8 ps); after the repairs -122.4 ps setup and +15.0 ps hold on the session's view (4582 hold buffers; 210 setup endpoints left); route 59 min (3545 s) at 10 threads, 21.8 GB, 0 violations; extracted after the route: setup -151.4 ps (TNS -6.34 ns) on the BIST fail bits into u_ahb_regs/bist_fail[25] under their 1000 ps bound, core_clk -112.7 ps at u_part1/clk_en, -86.7 ps into u_chal_if/raw_data[99], -19.1 ps at ld_ready; hold -30.0 ps (TNS -1.88 ns) into u_ld_if/u_data_low/q[33]; slew up to 906.7 ps (wire17668/A), ch_data[0] 639 ps; final 344 s (6.3 GB), GDS 42 s; the databases were lost with the build folder before a sign-off run"
+top-signoff-7,c712757 signoff (layout of top-eco-9),cru_top,whole signoff run with --record (stopped),,,,,,,"stopped by the end of its session after lock, structure, gatesim (22 of 22), macros and rtl (the same tool issue) had run; no report kept, runs/signoff.csv unchanged"
+part-clock-probe-1,c712757 (probe scripts outside the repository on part-route-5 and its SPEF; flow SDC; slow and fast corners),cru_part,timing probe,-75.6,-21800,-87.7,,,,"clock group means at SS: free registers 851.9 ps (813 to 901), gated groups 747 to 872 ps, u_fold lo 866.4 ps (w_lo[95] 1018.0 ps), SRAM gates 632 to 772 ps; removing the three cts.tcl balance cells above u_fold's lo gate took that group to 783 ps, setup from -94.2 to -75.6 ps (TNS -22.9 to -21.8 ns) and hold from -93.8 to -87.7 ps"
+part-clock-probe-2,c712757 (probe; as part-clock-probe-1),cru_part,timing probe,-91.4,-9100,,,,,"before: setup 1618 endpoints (1204 of them SRAM write data, worst -94.2 ps; u_mul operand registers -75.6 ps), hold 883 endpoints (wr_data_q 262, chal_data_q 125, op_a 124, op_b 112, queue entries 183, w_lo 6; -93.8 ps); every group brought towards the median of the group means (770.3 ps: 24 balance cells removed, 56 BUFx4 added): setup 478 endpoints, TNS -9.1 ns, worst -91.4 ps on SRAM read paths into p_data; hold 705 endpoints, TNS -35.5 ns"
+part-clock-probe-3,c712757 (probe; as part-clock-probe-1),cru_part,timing probe,,,,,,,"separate -min and -max reference registers for the input budgets (set_input_delay -add_delay): OpenSTA keeps one input delay a pin and clock edge, and the last reference read wins for both, so the idea was dropped and the flow SDC left as it is; the flow's two-corner session picks u_fold/w_hi[16] (437.5 ps at FF) as reference, sign-off's fast corner u_queue/g_entry[0].value[67] (about 460 ps), so the flow reads the port holds about 23 ps more pessimistic than sign-off"
+part-eco-5,c712757 eco.tcl with global_route -end_incremental -allow_congestion (not committed; 8 threads) on part-route-5,cru_part,ECO repairs (no route),+10.0,,-23.7,,,,"extraction 46 s; repairs 1543 s at 8 threads, 6.2 GB, 5_3_eco_grt.odb written; on the SPEF before repair -94.2 ps setup and -93.8 ps hold (as part-signoff-4); 3 far clock leaves buffered; repair_design 98 slew violations (4 buffers, 1 resize); setup 2148 endpoints to +10.0 ps (719 cells resized, 575 of them to another threshold voltage; 16 clones; 117 pin swaps); hold 1062 endpoints (-87.2 ps, TNS -37.2 ns) to -23.7 ps (TNS -0.18 ns) with about 5300 hold buffers (area +1.2%); 10441 nets to reroute and 4544 more over new cells; figures are the session's own view; the ECO route was not run and the database was lost with the build folder"
+part-eco-6,c712757 eco.tcl with footprint-kept wires and a clock ECO (not committed),cru_part,ECO repairs (stopped),,,,,,,"started beside part-eco-5's result and stopped by the end of its session before it wrote anything; its Tcl was lost with the build folder and written again for part-eco-7"
