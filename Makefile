@@ -95,15 +95,17 @@ $(eval $(call stamp,$(PART)/eco_extract.stamp,$(PART)/5_route.odb $(PART_FLOW)/e
 $(PART)/5_route.spef: $(PART)/eco_extract.stamp
 	$(call PART_RUN,eco_extract)
 
-$(eval $(call stamp,$(PART)/eco.stamp,$(PART)/5_route.odb $(PART)/5_route.spef $(PART_FLOW)/eco.tcl $(PART_FLOW)/eco_wires.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
+$(eval $(call stamp,$(PART)/eco.stamp,$(PART)/5_route.odb $(PART)/5_route.spef $(PART_FLOW)/eco.tcl $(PART_FLOW)/eco_wires.tcl $(PART_FLOW)/eco_clock.tcl $(PART_FLOW)/clock_balance.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
 $(PART)/5_3_eco_grt.odb: $(PART)/eco.stamp
 	$(call PART_RUN,eco)
 
-$(eval $(call stamp,$(PART)/eco_route.stamp,$(PART)/5_3_eco_grt.odb $(PART_FLOW)/eco_route.tcl,$(PART_SETTINGS)))
+# The partition's ECO route takes every net from its guides (eco_route.tcl, ECO_ROUTE_ALL)
+PART_ECO_ROUTE_ALL ?= 1
+$(eval $(call stamp,$(PART)/eco_route.stamp,$(PART)/5_3_eco_grt.odb $(PART_FLOW)/eco_route.tcl,$(PART_SETTINGS) $(PART_ECO_ROUTE_ALL)))
 $(PART)/5_3_eco.odb: $(PART)/eco_route.stamp
 	rm -f $(PART)/eco_clear_pins.txt
 	for attempt in 1 2 3 4; do \
-	  if ECO_CLEAR_PINS=$(abspath $(PART))/eco_clear_pins.txt $(call PART_RUN,eco_route); then exit 0; fi; \
+	  if ECO_ROUTE_ALL=$(PART_ECO_ROUTE_ALL) ECO_CLEAR_PINS=$(abspath $(PART))/eco_clear_pins.txt $(call PART_RUN,eco_route); then exit 0; fi; \
 	  cp $(PART)/logs/eco_route.log $(PART)/logs/eco_route.$$attempt.log; \
 	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(PART)/logs/eco_route.log | sed 's/.*Pin //'); \
 	  if [ -z "$$pins" ]; then exit 1; fi; \

@@ -26,13 +26,21 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Pins, places and masters of every signal net, to find the nets whose wires must go (a resized
+# A master's footprint: its name without the threshold-voltage flavour. The flavours of one cell
+# share their layout outside the implant, so a swap between them keeps the cell's wires (a swap
+# needs no new routing, only a new GDS).
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} name
+  return $name
+}
+
+# Pins, places and footprints of every signal net, to find the nets whose wires must go (a resized
 # cell's pins have other shapes)
 proc net_shape {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[footprint [[$inst getMaster] getName]]"
   }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
@@ -45,7 +53,7 @@ foreach net [$block getNets] {
 }
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [footprint [[$inst getMaster] getName]]
 }
 
 remove_fillers
@@ -93,57 +101,16 @@ report_worst_slack -min -digits 1
 # same reason.
 global_route -start_incremental
 
-# Clock leaves whose sinks lie more than 60 um from their driver get a buffer among the sinks. Such
-# a leaf (four fold registers 76 um from their tree buffer) broke the clock slew limit at the
-# typical corner.
-proc centre_of {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set leaf_nets [dict create]
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[regexp {^(SDFH|DFF)} $master_name]} {
-    set clock_pin [$inst findITerm CLK]
-  } elseif {[string match fakeram7_* $master_name]} {
-    set clock_pin [$inst findITerm clk]
-  } else {
-    continue
-  }
-  set net [$clock_pin getNet]
-  if {$net ne "NULL"} {
-    dict lappend leaf_nets [$net getName] $clock_pin
-  }
-}
-set far_leaves 0
-dict for {net_name loads} $leaf_nets {
-  set net [$block findNet $net_name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [centre_of [$driver getBBox]] driver_x driver_y
-  set x 0
-  set y 0
-  set reach 0
-  foreach load $loads {
-    lassign [centre_of [$load getBBox]] load_x load_y
-    incr x $load_x
-    incr y $load_y
-    set reach [expr {max($reach, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
-  }
-  if {$reach <= [ord::microns_to_dbu 60] || [llength $loads] != [llength [$net getITerms]] - 1} continue
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clk_far_$far_leaves]
-  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block clk_far_$far_leaves]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf
-  foreach load $loads {
-    $load disconnect
-    $load connect $leaf
-  }
-  incr far_leaves
-}
-puts "eco: $far_leaves far clock leaves buffered"
+# The clock tree's far registers and group balance (eco_clock.tcl), then the port budgets chosen
+# again: the SDC takes the register nearest the mean clock arrival as each budget's reference
+# when it is read, and the clock changes move that mean.
+set new_cells {}
+source [file dirname [info script]]/eco_clock.tcl
+read_sdc $::env(PART_SDC)
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
 
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
@@ -154,7 +121,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[dict get $masters $name] ne [footprint [[$inst getMaster] getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -178,7 +145,7 @@ puts "eco: [llength $rerouted] nets to reroute"
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint [[$inst getMaster] getName]]} continue
   lappend changed_cells $inst
 }
 set crossing 0
@@ -191,7 +158,9 @@ foreach net [nets_over_cells $block $changed_cells] {
 }
 puts "eco: wires of $crossing more nets over [llength $changed_cells] new or resized cells taken off"
 
-global_route -end_incremental
+# -allow_congestion as at the top: without it the incremental route of part-eco-3 had not ended
+# 2.5 hours after the wires went
+global_route -end_incremental -allow_congestion
 
 # Every other net gets its guides as routed back
 set rerouted [lsort $rerouted]

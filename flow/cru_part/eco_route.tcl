@@ -48,6 +48,24 @@ if {[info exists ::env(ECO_CLEAR_PINS)] && [file exists $::env(ECO_CLEAR_PINS)]}
   }
 }
 puts "eco_route: wires of $cleared nets on pins without access taken off"
+
+# With ECO_ROUTE_ALL = 1 every signal and clock wire goes and the router takes every net from the
+# guides that eco.tcl left: the routed guides of the untouched nets and the new ones of the changed
+# nets. On the partition the kept-wire route never converged (part-eco-2d: 8,745 violations in its
+# third pass after 67 minutes), while its first detailed route from guides ended clean in six
+# passes (part-route-5, 54 minutes).
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+  puts "eco_route: wires of all $taken routed nets taken off; the guides stay"
+}
 detailed_route -output_drc $part_dir/5_3_eco_drc.rpt -verbose 1
 
 # Fill of every flavour, since a gap takes a filler of its neighbours' threshold implant
