@@ -552,3 +552,66 @@ detailed route needs about 35 GB alone, and the top's sign-off run (top-signoff-
 machine. Its second variant (part-eco-6) was stopped by the end of the session before it wrote
 anything, and the build folder, with part-route-5, part-eco-5's database and the new top, did not
 come back to the next session; the partition was rebuilt from a clean checkout (part-*-6 below).
+
+Rebuild from a clean checkout (part-synth-6 to part-route-6)
+-------------------------------------------------------------
+
+With the build folder gone, `make route-part` rebuilt the partition from a clean clone of commit
+c712757 at 8 threads (the committed setting): synthesis 207 s, floorplan, grid and scan swap under
+a minute, placement 20 min (+11.6 ps setup, +15.2 ps hold, 33,935 um2, as part-place-5), the tree
+12.8 min (+0.1 ps, +20.0 ps, as part-cts-7; beside a landing-check run), and the route stage
+2 h 32 min at 35.9 GB peak: the same global route and repair (-43.7 ps, TNS -0.80 ns, hold
+-108.4 ps) and the same detailed route (28,610, 4,837, 3,807, 127, 5, 0 violations) as
+part-route-5, so the runs repeat exactly at this thread count. The route stage took 69 minutes
+longer than part-route-5's 83, its first two passes 30 and 38 minutes; a landing-check run shared
+the machine for its first hour. The make's wall time from the clean clone to the routed database
+was 3 h 9 min.
+
+The ECO with the clock groups balanced to their median (part-eco-7)
+--------------------------------------------------------------------
+
+flow/cru_part/eco_clock.tcl, sourced by eco.tcl ahead of the data repairs, changes the routed tree
+where a cell costs only the wires beside it: registers more than 60 um from their leaf buffer get a
+BUFx8 per 30 um bin (three groups here, among them u_fold/w_lo[95]), and each clock group later
+than the median of the group means loses cts.tcl's balance cells above its root (one per 25 ps
+over), each earlier one gains BUFx4 cells at its root (one per 22 ps under, at most eight). The SDC
+is then read again, so that the budgets take their reference register on the changed tree.
+eco.tcl now compares cells by footprint, so that a swap to another threshold voltage keeps its
+wires, and eco_route.tcl, with ECO_ROUTE_ALL = 1 (the partition's setting), takes every wire off
+and routes from the guides: the routed guides of the untouched nets and new ones for the changed
+nets, since the kept-wire route never converged here (part-eco-2d) while the first route from
+guides did (part-route-6, six passes).
+
+On part-route-6 (`make PART_ECO=1 final-part`, 8 threads), extraction 90 s, repairs 26 min and
+6.2 GB, the session's view on the SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after the clock ECO
+     - after the repairs
+     - part-eco-5 (no clock ECO), after the repairs
+   * - clock group means at SS
+     - 632.3 to 872.1 ps (35 groups)
+     - 756.2 to 795.9 ps (26 balance cells out, 56 BUFx4 in)
+     -
+     -
+   * - setup WNS / TNS (SS)
+     - -94.2 ps / -22.9 ns
+     - -100.7 ps / -7.0 ns (451 endpoints)
+     - +10.1 ps (350 cells resized, 312 of them to another threshold voltage)
+     - +10.0 ps (719 resized)
+   * - hold WNS / TNS (FF)
+     - -93.8 ps / -37.4 ns
+     - -37.2 ps / -9.3 ns (846 endpoints)
+     - +15.0 ps (2,483 hold buffers)
+     - -23.7 ps (about 5,300 buffers)
+   * - nets to reroute
+     -
+     -
+     - 4,902, and the wires of 2,682 more over 2,583 new or resized cells
+     - 10,441 and 4,544
+
+The closing incremental global route warned of congestion (GRT-0115) on the changed nets' guides.

@@ -9,6 +9,13 @@ point. It is built in ASAP7 for 1.0 GHz at the slow corner as four copies of one
 The design is **not signed off**. The RTL and the bench are done. The figures below come from
 commit 37da349 for the partition and from the layouts named for the top.
 
+The build folder of the earlier sessions was lost, with the partition's layout, the ECO databases
+and the top rebuilt on the new partition views (top-eco-9, whose sign-off run, top-signoff-7, was
+stopped by the end of its session). `make route-part` rebuilt the partition from a clean checkout
+in 3 h 9 min and reproduced part-route-5 exactly (part-route-6). The records of commit 57f03d6 and
+after add the partition's ECO with its clock groups brought to their median (part-eco-7,
+below); no figure in the targets table comes from it yet.
+
 The partition is routed to a GDS by the committed flow of commit 37da349 (part-place-5 to
 part-route-5: routability-driven placement, slew repair on an estimate of routed wires, setup
 repair at global route with no overflow, detailed route with 0 violations), and its whole
@@ -150,14 +157,17 @@ figure. In short:
   alone still left 31 units, part-route-4c), and cut the slew misses from 1,200 to 210. What stays
   open and why:
   - Hold (-93.8 ps at FF) and setup (-94.2 ps at SS): the clock groups, balanced on the placement
-    estimate at the tree, spread once routed, with the gated groups late, and no stage repairs
-    timing on routed parasitics. Balancing the groups at global route was tried and taken out: the
-    global route's parasitics put the tree 100 to 300 ps later than the placement estimate and its
-    groups 207.6 ps apart (the routed and extracted part-route-1b: 64 ps), and the balance on them
-    did not converge (part-route-4, part-balance-probe-1). The partition's ECO stage (repairs on
-    extracted parasitics, a kept-wire route) exists behind `make PART_ECO=1`, but none of its four
-    runs finished within a session (part-eco-1 to part-eco-4, runs/part_backend.rst), and the
-    balance on extracted parasitics (`make clock-eco-part`) has not been routed.
+    estimate at the tree, spread once routed (632.3 to 872.1 ps at SS, part-clock-probe-1), and the
+    committed default flow repairs no timing on routed parasitics. Balancing the groups at global
+    route was tried and taken out (part-route-4, part-balance-probe-1). The partition's ECO stage
+    (`make PART_ECO=1`, commit 57f03d6) now brings the groups towards their median on the
+    extracted parasitics (flow/cru_part/eco_clock.tcl) before it repairs: on part-route-6 the
+    group means came to 756.2 to 795.9 ps, and its session read setup +10.1 ps (350 cells resized)
+    and hold +15.0 ps (2,483 hold buffers) after the repairs, against +10.0 ps and -23.7 ps with
+    about 5,300 buffers without the clock change (part-eco-5, part-eco-7, runs/part_backend.rst).
+    Its route from the guides (part-eco-7) was still running at this record, with 7 violations
+    after its thirteenth pass (33,734 after the first); no routed, extracted or signed-off figure
+    of the ECO exists yet, so PART_ECO stays 0 and the partition's figures stay part-signoff-4's.
   - 45 registers hang 40 to 119 um from the buffer that clocks them (part-clock-sink-probe-1): the
     tree builder puts a gated group's registers on its branches by position, and the four reset
     flops of u_fold's lo group (w_lo[31], [63], [95], [127]) lie about 100 um from the rest. w_lo[95]
