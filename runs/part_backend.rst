@@ -615,3 +615,18 @@ On part-route-6 (`make PART_ECO=1 final-part`, 8 threads), extraction 90 s, repa
      - 10,441 and 4,544
 
 The closing incremental global route warned of congestion (GRT-0115) on the changed nets' guides.
+
+The route from guides ended with 0 violations after 15 passes (33,734 after the first, 7 from the
+twelfth to the fourteenth) in 2 h 38 min at 8 threads and 35.6 GB; final (112 s) and GDS (54 s)
+followed. Extracted in the route's session, the routed ECO reads far worse than its repairs did:
+setup -626.8 ps (TNS -172.8 ns) on the chal_data inputs, hold -419.8 ps (TNS -752.5 ns) into
+u_fold/w_lo[31], [95] and [63]. A path probe on that database and SPEF finds the loss on the clock
+nets: 452 ps of wire from clock_root_drive to clkbuf_0_clk (39.8 fF, where the tree's trunk should
+take a few tens of ps), 166.8 ps into clkbuf_1_1_0_clk_regs, and 211 ps on the far-leaf buffer
+clk_far_1's 0.9 fF net to w_lo[31]. The clock nets whose loads the clock ECO changed (the root
+drive's net lost the free group's balance cells) got new guides from an incremental global route
+that ended with congestion (GRT-0115), and with every wire taken off the router followed those
+guides. The clock ECO and the repairs are therefore not measured on a routed partition yet: the
+next try keeps the clock nets' wires, or routes the changed clock nets on M4 to M6 alone before
+the data nets, and reads the clock nets' resistance after the route. PART_ECO stays 0, and the
+database (build/cru_part/5_3_eco.odb, 6_final.*) is not the committed flow's.

@@ -14,7 +14,8 @@ and the top rebuilt on the new partition views (top-eco-9, whose sign-off run, t
 stopped by the end of its session). `make route-part` rebuilt the partition from a clean checkout
 in 3 h 9 min and reproduced part-route-5 exactly (part-route-6). The records of commit 57f03d6 and
 after add the partition's ECO with its clock groups brought to their median (part-eco-7,
-below); no figure in the targets table comes from it yet.
+below), whose routed result is worse than the committed flow's and is not taken; no figure in the
+targets table comes from it.
 
 The partition is routed to a GDS by the committed flow of commit 37da349 (part-place-5 to
 part-route-5: routability-driven placement, slew repair on an estimate of routed wires, setup
@@ -165,9 +166,11 @@ figure. In short:
     group means came to 756.2 to 795.9 ps, and its session read setup +10.1 ps (350 cells resized)
     and hold +15.0 ps (2,483 hold buffers) after the repairs, against +10.0 ps and -23.7 ps with
     about 5,300 buffers without the clock change (part-eco-5, part-eco-7, runs/part_backend.rst).
-    Its route from the guides (part-eco-7) was still running at this record, with 7 violations
-    after its thirteenth pass (33,734 after the first); no routed, extracted or signed-off figure
-    of the ECO exists yet, so PART_ECO stays 0 and the partition's figures stay part-signoff-4's.
+    Its route from the guides ended with 0 violations after 15 passes (2 h 38 min, 35.6 GB), but
+    the routed and extracted result reads setup -626.8 ps and hold -419.8 ps: the clock nets that
+    the clock ECO changed were rerouted from congested guides (452 ps of wire from the root drive to
+    clkbuf_0_clk alone, part-eco-7, runs/part_backend.rst). The ECO is not taken: PART_ECO stays 0
+    and the partition's figures stay part-signoff-4's.
   - 45 registers hang 40 to 119 um from the buffer that clocks them (part-clock-sink-probe-1): the
     tree builder puts a gated group's registers on its branches by position, and the four reset
     flops of u_fold's lo group (w_lo[31], [63], [95], [127]) lie about 100 um from the rest. w_lo[95]
