@@ -626,7 +626,11 @@ take a few tens of ps), 166.8 ps into clkbuf_1_1_0_clk_regs, and 211 ps on the f
 clk_far_1's 0.9 fF net to w_lo[31]. The clock nets whose loads the clock ECO changed (the root
 drive's net lost the free group's balance cells) got new guides from an incremental global route
 that ended with congestion (GRT-0115), and with every wire taken off the router followed those
-guides. The clock ECO and the repairs are therefore not measured on a routed partition yet: the
+guides: the root drive's net (clk, two loads) is 563 um of wire after the ECO route against
+225 um in part-route-6 (M4 247 um against 36 um), read off both databases by a wire-decoder probe
+(part-eco-7-probe). The 211 ps at clk_far_1 is that buffer's delay with its input wire, the long
+leaf net that reaches it; its own output net is 0.5 um. The clock ECO and the repairs are
+therefore not measured on a routed partition yet: the
 next try keeps the clock nets' wires, or routes the changed clock nets on M4 to M6 alone before
 the data nets, and reads the clock nets' resistance after the route. PART_ECO stays 0, and the
 database (build/cru_part/5_3_eco.odb, 6_final.*) is not the committed flow's.
