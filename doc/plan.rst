@@ -956,7 +956,7 @@ spine, which was widened from 60 to 80 um after the freeze, when the top's globa
 clock tree showed the spine's horizontal tracks short (section Block).
 
 After the freeze, an RTL change needs a reason from a report, a review finding or a failing test,
-and its commit message names it. Two have been made.
+and its commit message names it. Three have been made.
 
 - The top's gate-level runs from random start states stopped at 2 ns on a partition assertion,
   sampled before the partition's reset register had seen a reset (top-signoff-2). In commit
@@ -970,3 +970,13 @@ and its commit message names it. Two have been made.
   then: an update reads it only while the step machine runs it, and a round sum loads the port
   register only from the idle step, after the update has ended. ``rs_ready`` now reaches only
   registers. The bench's runs pass unchanged, with the same job cycles (16,653).
+- Three faults at the memory BIST boundary of the top, each found by a failing bench run. A load
+  beat could be taken in the two cycles after ``mbist_en`` rose, and after a core reset released
+  with ``mbist_en`` at 1, because ``ld_ready`` followed the synchronized mode. BIST then
+  overwrote the descriptor memory. A run cut short by a fall of ``mbist_en`` went on to its end,
+  compared functional read data and reported failures. A core reset after a finished run cleared
+  the BIST_FAIL registers through the fabric side's load. ``ld_ready`` is now also gated by the
+  ``mbist_en`` pin, ``mbist_ctrl`` ends the run whenever the synchronized mode falls and compares
+  only reads issued under BIST, and the BIST_FAIL registers load once, as the synchronized
+  MBIST_DONE rises. The change is confined to the top (``ld_if``, ``mbist_ctrl``, ``ahb_regs``,
+  ``cru_top``), so the partition's layout stands and the top is laid out again from synthesis.

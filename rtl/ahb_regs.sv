@@ -47,6 +47,7 @@ module ahb_regs (
   logic [15:0] jobs;
   logic        toggle_sync;
   logic        toggle_seen;
+  logic        done_seen;
   logic [67:0] bist_fail;
 
   // Synchronizers
@@ -161,12 +162,17 @@ module ahb_regs (
 
   assign ahb_irq = irq_done && ctrl_irq_en;
 
-  // BIST fail bits, taken while the synchronised MBIST_DONE is set
+  // BIST fail bits, taken once as the synchronized MBIST_DONE rises. The bits have been final
+  // for the whole drain by then, while a core reset can clear them before MBIST_DONE falls here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      done_seen <= 1'b0;
       bist_fail <= 68'd0;
-    end else if (status[6]) begin
-      bist_fail <= {top_fail, part_fail};
+    end else begin
+      done_seen <= status[6];
+      if (status[6] && !done_seen) begin
+        bist_fail <= {top_fail, part_fail};
+      end
     end
   end
 

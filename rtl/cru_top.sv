@@ -211,6 +211,7 @@ module cru_top (
     .ld_data      (ld_data),
     .ld_ready     (ld_ready),
     .job_active   (job_active),
+    .mbist_en     (mbist_en),
     .mbist_mode   (mbist_mode),
     .header       (header),
     .count_error  (count_error),

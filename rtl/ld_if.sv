@@ -13,6 +13,7 @@ module ld_if (
   input  logic [255:0] ld_data,
   output logic         ld_ready,
   input  logic         job_active,
+  input  logic         mbist_en,
   input  logic         mbist_mode,
   output logic         header,
   output logic         count_error,
@@ -112,7 +113,9 @@ module ld_if (
     end
   end
 
-  assign ld_ready = ready_q && rst_n;
+  // The mode pin closes ld_ready at once. mbist_mode follows it two edges late and refills from 0
+  // after a core reset, and a beat taken in that gap would be overwritten by BIST.
+  assign ld_ready = ready_q && rst_n && !mbist_en;
 
   // Position in the load
   always_ff @(posedge clk) begin

@@ -59,13 +59,16 @@ module mbist_ctrl (
       state <= B_OFF;
       bist_ce <= 1'b0;
       mbist_done <= 1'b0;
+    end else if (!mbist_mode) begin
+      // A fall of mbist_en ends the run in any state, and a new rise starts it again from B_CLEAR
+      state <= B_OFF;
+      bist_ce <= 1'b0;
+      mbist_done <= 1'b0;
     end else begin
       bist_ce <= 1'b0;
       case (state)
         B_OFF: begin
-          if (mbist_mode) begin
-            state <= B_CLEAR;
-          end
+          state <= B_CLEAR;
         end
         B_CLEAR: begin
           element <= 3'd0;
@@ -101,12 +104,7 @@ module mbist_ctrl (
             mbist_done <= 1'b1;
           end
         end
-        default: begin
-          if (!mbist_mode) begin
-            state <= B_OFF;
-            mbist_done <= 1'b0;
-          end
-        end
+        default: ;
       endcase
     end
   end
@@ -130,14 +128,15 @@ module mbist_ctrl (
     part_data <= bist_data;
   end
 
-  // Top macro compare in the cycle after each read
+  // Top macro compare in the cycle after each read. The wrappers give the macros back to the
+  // functional port as soon as mbist_mode falls, so a read issued then is not compared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check <= 1'b0;
       top_fail <= 4'b0000;
       mbist_fail <= 1'b0;
     end else begin
-      check <= bist_ce && !bist_we;
+      check <= bist_ce && !bist_we && mbist_mode;
       expect_value <= bist_data;
       if (state == B_CLEAR) begin
         top_fail <= 4'b0000;

@@ -66,7 +66,7 @@ reason = "two-stage synchronizers (cdc_sync): CTRL.TAG is quasi-static, settled 
 scheme = "qualified"
 from = ["u_mbist_ctrl.top_fail", "u_part*.mbist_fail"]
 to = ["u_ahb_regs.bist_fail"]
-reason = "the BIST fail bits are sticky and final once MBIST_DONE is 1, and BIST_FAIL loads only while the synchronized MBIST_DONE is 1"
+reason = "BIST_FAIL loads once, at the rise of the synchronized MBIST_DONE; the sticky fail bits are final from the last compare, before the 15-cycle drain that ends in mbist_done, and change next at a core reset or at the next run's clear, which the fabric side does not load until the next rise. A core reset in the two to three fabric cycles between mbist_done rising and that load aborts the run, and the registers may then take a mix of cleared and set bits"
 
 [[crossing]]
 scheme = "other"
