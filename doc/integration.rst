@@ -165,9 +165,12 @@ which run at the shift clock. The scan leaves every register in an arbitrary sta
 resets must be applied before the block returns to ``func``.
 
 To run memory BIST, raise ``mbist_en`` while no job is loaded (or with the core in reset) and
-with both clocks running. When ``mbist_done`` rises, ``mbist_fail`` gives the result, and the
-BIST_FAIL registers name the failing macros. Lowering ``mbist_en`` returns the block to ``func``,
-ready for a load. The table contents are lost, which does not matter because a job loads its own.
+with both clocks running. When ``mbist_done`` rises, ``mbist_fail`` gives the result, and once
+STATUS shows MBIST_DONE the BIST_FAIL registers name the failing macros. Lowering ``mbist_en``
+before ``mbist_done`` rises abandons the run, and lowering it after returns the block to
+``func``, ready for a load. The table contents are lost, which does not matter because a job loads
+its own. The timing of ``mbist_en`` and the least time it must hold each level are given in the
+interface specification (section Memory BIST).
 
 
 Power

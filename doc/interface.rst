@@ -284,10 +284,14 @@ For one claim the load is 263 beats:
 Eight claims take 1 + 48 + 2,048 = 2,097 beats.
 
 The source must follow ``ld_ready`` on every beat. It is 0 during a core reset, while
-``mbist_en`` is 1, while a job runs (from the acceptance of the last load beat until the last
-result beat is accepted) and while a loaded job waits for CTRL.ENABLE. It is also 0 for one cycle
-after each descriptor beat, because the descriptor memory writes one element a cycle and the
-beat's second element is held for that cycle. When no job is loaded, beats without ``ld_first`` are accepted and discarded.
+``mbist_en`` is 1 (section Memory BIST), while a job runs (from the acceptance of the last load
+beat until the last result beat is accepted) and while a loaded job waits for CTRL.ENABLE.
+It is also 0 for one cycle after each descriptor beat but the sixth of a claim, because the
+descriptor memory writes one element a cycle and the beat's second element is held for that
+cycle. The sixth beat's second element is the pad, which is not written. After a job's last
+result beat (or its error status beat) is accepted, ``ld_ready`` rises at the second ``core_clk``
+edge after the acceptance. When no job is loaded, beats without ``ld_first`` are accepted and
+discarded.
 
 The job starts in the cycle after its last beat is accepted if CTRL.ENABLE, as seen through its
 synchronizer, is 1, and otherwise when it becomes 1.
@@ -311,7 +315,10 @@ taken from bits [32k+30:32k] and must be canonical.
 A challenge accepted at edge t is in the block's input register at edge t and is checked in the
 next cycle, though whether r_k was awaited is judged at its acceptance. A challenge that is used
 is in the operand registers of all four partitions at edge t + 3, and the next pass uses it. Round
-k + 1 sends its sums only after r_k has been taken. After r_9 no challenge is awaited.
+k + 1 sends its sums only after r_k has been taken. After r_9 no challenge is awaited. A challenge
+accepted at edge t and dropped counts toward STALE_CHAL of the job whose header beat is accepted
+at edge t + 1 or earlier, and it is in that job's status beat if ``res_valid`` rises at edge t + 3
+or later.
 
 
 Result stream
@@ -366,8 +373,8 @@ The AHB-Lite slave takes word accesses only. A transfer starts when ``ahb_hsel``
 phase with ``ahb_hreadyout`` = 1 and OKAY, except after a fabric reset (section Resets) and for the
 errors below. An address with ``ahb_haddr[1:0]`` other than 0, or a size other than 3'b010, gets
 the two-cycle ERROR response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both cycles),
-the write is dropped and the read data is zero. Offsets not listed read 0 and ignore writes with
-OKAY.
+the write is dropped and the read data is zero. Offsets and bits not listed read 0, and writes to
+them are ignored with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +391,7 @@ OKAY.
    * - 0x04
      - CTRL
      - RW
-     - [0] ENABLE, [1] IRQ_EN, [7:4] TAG, other bits read 0
+     - [0] ENABLE, [1] IRQ_EN, [7:4] TAG
    * - 0x08
      - STATUS
      - RO
@@ -447,10 +454,13 @@ status beat by flipping a toggle, which crosses to the fabric side, and only a r
 domains clears it. CTRL.ENABLE and CTRL.TAG reach the core through synchronizers, and the core
 sees ENABLE one cycle later than TAG, so a TAG written with or before ENABLE has settled when the
 job starts and samples it. Software should give consecutive jobs different tags,
-so that a late challenge of an aborted job is never taken by the next one. Each STATUS bit
-crosses through its own synchronizer and JOBS as a Gray count, so a change in the core is visible
-within four fabric cycles. The BIST_FAIL registers load while the synchronized MBIST_DONE is 1 and
-hold otherwise.
+so that a late challenge of an aborted job is never taken by the next one. JOBS and the three
+error flags take a job's values when its status beat is first offered. Each STATUS bit crosses
+through its own synchronizer and JOBS as a Gray count, so a change in the core is visible within
+four fabric cycles. The BIST_FAIL registers load once, when the synchronized MBIST_DONE rises, and
+keep that value until it next rises or a fabric reset clears them. A core reset leaves them as
+they are. They hold the finished run's bits only if no core reset comes within three fabric cycles
+after ``mbist_done`` rises.
 
 
 Cycle figure
@@ -585,8 +595,8 @@ Core reset alone
 A core reset aborts any job, loaded or running, and clears the job count, the error flags and
 STALE_CHAL. ``ld_ready`` and ``res_valid`` are 0 from its assertion, ``ch_ready`` and ``rs_valid``
 from the first ``core_clk`` edge after it.
-After the release ``ld_ready`` (when idle) and ``ch_ready`` are 1 again within three core edges,
-and a beat offered from the first cycle after the release is taken then. Load beats are discarded
+After the release ``ld_ready`` (when idle and with ``mbist_en`` at 0) and ``ch_ready`` are 1 again
+within three core edges, and a beat offered from the first cycle after the release is taken then. Load beats are discarded
 until one with ``ld_first``. A result cut short is not resumed, and the next result starts with
 ``res_first``, as the next job's round sums start with ``rs_first``. Any challenge is accepted and
 dropped with STALE_CHAL unless it is awaited with the right tag, so a late challenge of the
@@ -599,8 +609,9 @@ IRQ.DONE. STATUS shows the reset state within four fabric cycles.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-A fabric reset clears CTRL, IRQ and the BIST_FAIL registers, so ENABLE becomes 0. A running job
-continues with the tag it sampled at its start, and a loaded job waits. ``ahb_hreadyout`` is 0
+A fabric reset clears CTRL, IRQ and the BIST_FAIL registers, so ENABLE becomes 0. If
+``mbist_done`` is 1, the BIST_FAIL registers load again during the refill, because the
+synchronized MBIST_DONE rises again. A running job continues with the tag it sampled at its start, and a loaded job waits. ``ahb_hreadyout`` is 0
 from the assertion until the refill of the synchronizers ends, at the sixth rising edge of
 ``fab_clk`` after ``fab_rst_n`` rises (two edges in ``reset_sync`` and four of refill), so the
 first read after it returns live status. A transfer whose address phase was accepted on the bus
@@ -610,8 +621,9 @@ track such a transfer follow the bus and are not cleared by the reset, and they 
 transfer met the reset on the ``fab_rst_n`` pin itself, not on the synchronized reset. A transfer accepted during
 the refill completes normally once ``ahb_hreadyout`` rises.
 
-A fabric reset does not set IRQ.DONE, and a job that ends during the fabric reset or its refill
-is counted in JOBS but does not set DONE.
+A fabric reset does not set IRQ.DONE. A job whose status beat is accepted before the third rising
+edge of ``fab_clk`` after ``fab_rst_n`` rises is counted in JOBS but does not set DONE. One
+accepted from the fourth edge on sets DONE, and one in between may do either.
 
 Both resets
 ~~~~~~~~~~~
@@ -624,9 +636,22 @@ Memory BIST
 
 With ``mbist_en`` at 1 and the core out of reset, March C- runs once on all 68 macros (design
 specification, section Test), 1,280 operations one a cycle and a short drain. ``mbist_done`` then
-rises and stays 1 until ``mbist_en`` falls. ``mbist_fail`` is the OR of the 68 sticky fail bits
-and is final when ``mbist_done`` is 1. Each macro's bit is readable in BIST_FAIL0 to BIST_FAIL2.
-While ``mbist_en`` is 1 no job runs and ``ld_ready`` is 0, and the macros' contents are lost.
+rises and stays 1 until ``mbist_en`` falls. ``mbist_done`` falls, and ``ld_ready`` rises when no
+job is loaded, at the third ``core_clk`` edge after ``mbist_en`` falls. ``mbist_fail`` is the OR of
+the 68 sticky fail bits and is final when ``mbist_done`` is 1. Each macro's bit is readable in
+BIST_FAIL0 to BIST_FAIL2.
+
+A fall of ``mbist_en`` ends a run in any state. A run cut short in this way raises no
+``mbist_done`` and loads nothing into the BIST_FAIL registers. Any mismatch that it found stays in
+``mbist_fail`` until the next run clears the fail bits at its start, or until a core reset. The
+next rise of ``mbist_en`` starts March C- again from the start, with all 1,280 operations and the
+drain. ``mbist_en`` must stay at each level for at least four ``core_clk`` cycles.
+
+While ``mbist_en`` is 1 no job runs, and the macros' contents are lost. ``ld_ready`` is 0 in every
+cycle in which ``mbist_en`` is 1, from the cycle in which it rises, and also after a core reset
+released with ``mbist_en`` at 1. The pin reaches ``ld_ready`` and the acceptance of a load beat
+without a synchronizer, so a change of ``mbist_en`` while a load beat may be offered must meet the
+core clock's input timing, as ``ld_*`` do. At all other times it is a static pin.
 
 
 Ports of ``cru_part``

@@ -232,7 +232,10 @@ Top units
 ``ld_if`` holds the load port registers, decodes the header, checks the framing, writes the
 descriptor memory and routes table words to the partitions. A descriptor beat carries two
 elements, so its beat register holds it for a second cycle while the first is written, and
-``ld_ready`` is low for that cycle after every descriptor beat.
+``ld_ready`` is low for that cycle after each descriptor beat but the sixth of a claim, whose
+second element is the pad and is not written. ``ld_ready`` is also gated by the ``mbist_en`` pin
+itself, because the synchronized mode follows the pin two edges late and refills from 0 after a
+core reset.
 
 ``res_if`` sends the status beat and the result beats from the gathered-table memory.
 
@@ -755,7 +758,11 @@ static, and the sign-off constraints hold them by case analysis. They change onl
 whose clocks have a 10 ns period, and ten cycles of the flow's 1 ns clock is exactly one shift
 period. Without the multicycle the ``scan_en`` net, with about 5,600 loads, failed setup by
 2.4 ns in placement. At the partition ``mbist_en`` is a registered input from the top with the
-ordinary port budget, so there the multicycle covers ``scan_en`` and ``test_mode`` only.
+ordinary port budget, so there the multicycle covers ``scan_en`` and ``test_mode`` only. At the
+top ``mbist_en`` also reaches ``ld_ready`` and the load's acceptance without a synchronizer. The
+flow gives those paths the same multicycle, and sign-off does not time them, although the
+interface specification (section Memory BIST) requires a change of ``mbist_en`` while a load beat
+may be offered to meet the core clock's input timing.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -876,7 +883,8 @@ all-zero and all-one words ::
 ``mbist_ctrl`` walks addresses 0 to 127 for the 128x64 macros and broadcasts each operation to
 the partitions, which act on addresses 0 to 63 only and compare in ``part_bist``. That is ten
 operations an address. Each macro has a sticky fail bit readable over AHB, and ``mbist_fail`` is
-their OR.
+their OR. A fall of the synchronized mode returns ``mbist_ctrl`` to idle from any state. Compares
+are made only for reads issued while BIST owns the macros, at the top as in the partitions.
 
 
 Verification
