@@ -76,7 +76,8 @@
    "+test=fab_reset",
    "+test=both_resets",
    "+test=ahb",
-   "+test=errors"
+   "+test=errors",
+   "+test=mbist_hold +stuck_sram_bit"
   ]
  },
  "spec": "doc/plan.rst",

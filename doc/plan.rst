@@ -897,7 +897,7 @@ testbench (``tb/cru_tb.sv``) drives the block as the NoC and the reduction tree 
 every beat against the vectors. The model also predicts each job's cycle count and the latency
 of each round (from the job start or the previous challenge to the first round-sum beat, and from
 r_9 to the status beat), and every run checks them within 2 cycles. One lost multiplier slot costs
-3 cycles (9 in the tail unit), so any lost slot fails a run. Its eleven runs also run on the synthesized and final netlists,
+3 cycles (9 in the tail unit), so any lost slot fails a run. Its twelve runs also run on the synthesized and final netlists,
 from random start states, which is where the resets are tested from an arbitrary state.
 
 .. list-table::
@@ -914,8 +914,14 @@ from random start states, which is where the resets are tested from an arbitrary
    * - ``+test=idle``
      - no job while the AHB registers are polled, the idle status, and the activity for idle power
    * - ``+test=mbist``
-     - a full March C- run, ``mbist_done``, a clean pass, the BIST_FAIL registers and that no job
-       is taken while ``mbist_en`` is 1
+     - a full March C- run, ``mbist_done``, a clean pass, the BIST_FAIL registers and that no load
+       beat is taken while ``mbist_en`` is 1, from the cycle it rises and across a core reset
+       released with it at 1 (also alone as ``+test=mbist_load``); runs cut short by a fall of
+       ``mbist_en``, which give no ``mbist_done`` and no fail, and a rise after a cut, which
+       runs the whole March C- (also alone as ``+test=mbist_abort``)
+   * - ``+test=mbist_hold +stuck_sram_bit``
+     - bit 77 of one table SRAM of ``u_part2`` stuck at 1: BIST_FAIL1 reads 0x00000020 after the
+       run and keeps it through a core reset, with ``mbist_en`` lowered in the reset or before it
    * - ``+test=claims``
      - jobs with every claim count from 1 to 8, against the model
    * - ``+test=stalls``

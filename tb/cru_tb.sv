@@ -370,8 +370,9 @@ module cru_tb;
   int core_reset_edges;
   int core_since_release;
   bit core_started;
-  int mbist_on_cycle;
   int mbist_off_cycle;
+  int bist_cycles;
+  logic [95:0] bist_fail_model;
   bit prev_rs_stall;
   logic [127:0] prev_rs_data;
   logic prev_rs_first;
@@ -502,10 +503,10 @@ module cru_tb;
 
     if (!in_reset && core_since_release > 8) begin
       if (ch_ready !== 1'b1) fail("ch_ready low outside core reset");
-      if (mbist_fail !== 1'b0) fail("mbist_fail set");
+      if (bist_fail_model == '0 && mbist_fail !== 1'b0) fail("mbist_fail set");
       if (!mbist_en && cycle - mbist_off_cycle > 8 && mbist_done !== 1'b0) fail("mbist_done high without mbist_en");
-      if (mbist_en && cycle - mbist_on_cycle > 4 && ld_ready !== 1'b0) fail("ld_ready high during memory BIST");
     end
+    if (mbist_en && ld_ready !== 1'b0) fail("ld_ready high during memory BIST");
 
     // Streams hold while stalled
     if (!in_reset && prev_rs_stall) begin
@@ -1239,6 +1240,7 @@ module cru_tb;
   // Waits for mbist_done, which must not come before a March C- over 128 words could finish
   task automatic wait_bist(input string what);
     int waited;
+    bit failing;
     waited = 0;
     while (mbist_done !== 1'b1) begin
       @(negedge core_clk);
@@ -1248,13 +1250,47 @@ module cru_tb;
         return;
       end
     end
+    bist_cycles = waited;
+    failing = bist_fail_model != '0;
     note($sformatf("memory BIST took %0d core cycles (%s)", waited, what));
     if (waited < 1280) fail($sformatf("memory BIST done after %0d cycles, too few for March C- (%s)", waited, what));
-    if (mbist_fail !== 1'b0) fail($sformatf("mbist_fail set after BIST (%s)", what));
-    poll_status(32'h40, 32'hC0, what);
-    expect_read(REG_BIST0, 32'h0);
-    expect_read(REG_BIST1, 32'h0);
-    expect_read(REG_BIST2, 32'h0);
+    if (mbist_fail !== failing) fail($sformatf("mbist_fail = %b after BIST, expected %b (%s)", mbist_fail, failing, what));
+    poll_status(32'h40 | (32'(failing) << 7), 32'hC0, what);
+    check_bist_fail(what);
+  endtask
+
+  task automatic check_bist_fail(input string what);
+    expect_read(REG_BIST0, bist_fail_model[31:0], '1, $sformatf("(%s)", what));
+    expect_read(REG_BIST1, bist_fail_model[63:32], '1, $sformatf("(%s)", what));
+    expect_read(REG_BIST2, bist_fail_model[95:64], '1, $sformatf("(%s)", what));
+  endtask
+
+  // Lowers mbist_en with no job loaded: mbist_done falls and ld_ready rises at the third edge after it
+  task automatic lower_mbist_en(input string what);
+    bit done_before;
+    @(negedge core_clk);
+    done_before = mbist_done;
+    mbist_en = 0;
+    mbist_off_cycle = cycle;
+    for (int n = 1; n <= 4; n++) begin
+      @(posedge core_clk);
+      if (ld_ready !== (n == 4)) fail($sformatf("ld_ready = %b at edge %0d after mbist_en fell (%s)", ld_ready, n, what));
+      if (mbist_done !== (done_before && n < 4)) begin
+        fail($sformatf("mbist_done = %b at edge %0d after mbist_en fell (%s)", mbist_done, n, what));
+      end
+    end
+  endtask
+
+  // Watches a stretch with mbist_en low after a cut run, in which nothing may report
+  task automatic watch_cut(input int cycles, input string what);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge core_clk);
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+        fail($sformatf("mbist_done %b, mbist_fail %b %0d cycles after mbist_en fell (%s)", mbist_done, mbist_fail,
+                       cycle - mbist_off_cycle, what));
+        return;
+      end
+    end
   endtask
 
   task automatic test_mbist();
@@ -1264,7 +1300,6 @@ module cru_tb;
     expect_read(REG_STATUS, 32'h0);
     @(negedge core_clk);
     mbist_en = 1;
-    mbist_on_cycle = cycle;
     wait_bist("after mbist_en rose");
     core_wait(50);
     if (mbist_done !== 1'b1) fail("mbist_done fell while mbist_en is high");
@@ -1286,16 +1321,13 @@ module cru_tb;
     core_rst_n = 0;
     core_wait(4);
     mbist_en = 1;
-    mbist_on_cycle = cycle;
     core_wait(CORE_RESET_MIN);
     core_rst_n = 1;
     wait_bist("mbist_en high at reset release");
     core_reset(CORE_RESET_MIN);
-    mbist_on_cycle = cycle;
     core_wait(700);
     if (mbist_done !== 1'b0) fail("mbist_done early after a core reset");
     core_reset(CORE_RESET_MIN);
-    mbist_on_cycle = cycle;
     wait_bist("core reset in the middle of BIST");
     @(negedge core_clk);
     mbist_en = 0;
@@ -1303,6 +1335,132 @@ module cru_tb;
     core_wait(20);
     job = submit("claims_1");
     wait_job(job);
+
+    // Loads met by BIST and runs cut short
+    test_mbist_load();
+    test_mbist_abort();
+  endtask
+
+  task automatic test_mbist_load();
+    Job job;
+
+    // Header offered in the cycle in which mbist_en rises
+    write_ctrl(1, 0, 4'hD);
+    wait_quiet();
+    core_wait(8);
+    job = submit("claims_1");
+    do @(negedge core_clk); while (!ld_valid);
+    mbist_en = 1;
+    wait_bist("header offered as mbist_en rose");
+    if (job.state != QUEUED || ld_queue.size() != job.kase.beats) begin
+      fail($sformatf("%0d load beats taken while mbist_en is 1", job.kase.beats - ld_queue.size()));
+    end
+    lower_mbist_en("header offered as mbist_en rose");
+    wait_job(job);
+    if (job.state != DONE) fail("job offered as mbist_en rose did not complete");
+    check_status("job loaded after BIST");
+
+    // Header offered after the run, then a core reset released with mbist_en at 1
+    @(negedge core_clk);
+    mbist_en = 1;
+    wait_bist("before a core reset");
+    job = submit("claims_1");
+    core_wait(20);
+    core_reset(CORE_RESET_MIN);
+    core_wait(20);
+    if (job.state != QUEUED || ld_queue.size() != job.kase.beats) begin
+      fail($sformatf("%0d load beats taken after a core reset released with mbist_en at 1",
+                     job.kase.beats - ld_queue.size()));
+    end
+    wait_bist("core reset released with mbist_en at 1");
+    lower_mbist_en("core reset released with mbist_en at 1");
+    wait_job(job);
+    if (job.state != DONE) fail("job offered across a core reset in BIST did not complete");
+    check_status("job loaded after BIST and a core reset");
+  endtask
+
+  task automatic test_mbist_abort();
+    int full;
+    int high[$];
+    int low[$];
+    string what;
+
+    // A whole run from idle gives the length of every later one
+    @(negedge core_clk);
+    mbist_en = 1;
+    wait_bist("from idle");
+    full = bist_cycles;
+    lower_mbist_en("from idle");
+
+    // Runs cut short give no mbist_done and no fail bit
+    high = '{5, 17, 40, pick(5, 40), pick(5, 40)};
+    foreach (high[i]) begin
+      what = $sformatf("run cut after %0d cycles", high[i]);
+      @(negedge core_clk);
+      mbist_en = 1;
+      core_wait(high[i]);
+      mbist_en = 0;
+      mbist_off_cycle = cycle;
+      watch_cut(full + 100, what);
+      poll_status(32'h0, 32'hC0, what);
+      check_bist_fail(what);
+    end
+
+    // A rise after a cut runs the whole March C-
+    high = '{20, 600, 150, pick(20, 600), pick(20, 600)};
+    low = '{10, 300, 40, pick(10, 300), pick(10, 300)};
+    foreach (high[i]) begin
+      what = $sformatf("rise after %0d cycles high and %0d low", high[i], low[i]);
+      @(negedge core_clk);
+      mbist_en = 1;
+      core_wait(high[i]);
+      mbist_en = 0;
+      mbist_off_cycle = cycle;
+      watch_cut(low[i], what);
+      mbist_en = 1;
+      wait_bist(what);
+      if (bist_cycles != full) fail($sformatf("memory BIST took %0d cycles, %0d from idle (%s)", bist_cycles, full, what));
+      core_wait(8);
+      lower_mbist_en(what);
+    end
+  endtask
+
+  // The BIST_FAIL registers keep a finished run's result through a core reset
+  task automatic test_mbist_hold();
+    if (!$test$plusargs("stuck_sram_bit")) begin
+      fail("bench: mbist_hold needs +stuck_sram_bit");
+      return;
+    end
+    bist_fail_model = {32'h0, 32'h0000_0020, 32'h0};
+
+    // mbist_en lowered in the eighth cycle of the core reset
+    @(negedge core_clk);
+    mbist_en = 1;
+    wait_bist("stuck bit");
+    poll_status(32'hC0, '1, "stuck bit found");
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        @(negedge core_clk);
+        core_wait(7);
+        mbist_en = 0;
+        mbist_off_cycle = cycle;
+      end
+    join
+    core_wait(8);
+    poll_status(32'h0, 32'hC0, "core reset with mbist_en lowered in it");
+    check_bist_fail("core reset with mbist_en lowered in it");
+
+    // mbist_en lowered before the core reset
+    @(negedge core_clk);
+    mbist_en = 1;
+    wait_bist("stuck bit, second run");
+    lower_mbist_en("stuck bit, second run");
+    core_wait(8);
+    core_reset(CORE_RESET_MIN);
+    core_wait(8);
+    poll_status(32'h0, 32'hC0, "core reset after mbist_en fell");
+    check_bist_fail("core reset after mbist_en fell");
   endtask
 
   task automatic test_claims();
@@ -1963,7 +2121,10 @@ module cru_tb;
       case (name)
         "idle": limit = 20_000;
         "ahb": limit = 30_000;
-        "mbist": limit = 40_000;
+        "mbist": limit = 120_000;
+        "mbist_load": limit = 40_000;
+        "mbist_abort": limit = 80_000;
+        "mbist_hold": limit = 30_000;
         "stalls": limit = 80_000;
         "fab_reset": limit = 60_000;
         "both_resets": limit = 80_000;
@@ -2020,8 +2181,9 @@ module cru_tb;
     core_reset_edges = 0;
     core_since_release = 0;
     core_started = 0;
-    mbist_on_cycle = 0;
     mbist_off_cycle = 0;
+    bist_cycles = 0;
+    bist_fail_model = '0;
     prev_rs_stall = 0;
     prev_res_stall = 0;
     prev_rs_data = '0;
@@ -2105,6 +2267,9 @@ module cru_tb;
       "virus": test_virus();
       "idle": test_idle();
       "mbist": test_mbist();
+      "mbist_load": test_mbist_load();
+      "mbist_abort": test_mbist_abort();
+      "mbist_hold": test_mbist_hold();
       "claims": test_claims();
       "stalls": test_stalls();
       "core_reset": test_core_reset();
