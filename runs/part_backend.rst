@@ -567,6 +567,13 @@ longer than part-route-5's 83, its first two passes 30 and 38 minutes; a landing
 the machine for its first hour. The make's wall time from the clean clone to the routed database
 was 3 h 9 min.
 
+The build folder was lost once more before the change at the memory BIST boundary of the top,
+which leaves the partition's sources untouched. `make final-part part-views` rebuilt the partition
+from a clean clone of commit 7dbcc1e at 8 threads (part-route-7): the same global route, repair
+and detailed route as part-route-5 and part-route-6, with final, GDS and the three views (130 to
+156 s a corner) after it, in 3 h 26 min of make wall time. Its route stage took 2 h 41 min and
+36.6 GB beside bench runs.
+
 The ECO with the clock groups balanced to their median (part-eco-7)
 --------------------------------------------------------------------
 

@@ -9,13 +9,16 @@ point. It is built in ASAP7 for 1.0 GHz at the slow corner as four copies of one
 The design is **not signed off**. The RTL and the bench are done. The figures below come from
 commit 37da349 for the partition and from the layouts named for the top.
 
-The build folder of the earlier sessions was lost, with the partition's layout, the ECO databases
-and the top rebuilt on the new partition views (top-eco-9, whose sign-off run, top-signoff-7, was
-stopped by the end of its session). `make route-part` rebuilt the partition from a clean checkout
-in 3 h 9 min and reproduced part-route-5 exactly (part-route-6). The records of commit 57f03d6 and
-after add the partition's ECO with its clock groups brought to their median (part-eco-7,
-below), whose routed result is worse than the committed flow's and is not taken; no figure in the
-targets table comes from it.
+Commit af7d59e changed the top's RTL at the memory BIST boundary (design specification, RTL
+freeze): `ld_ready` is closed by the `mbist_en` pin itself, a fall of `mbist_en` ends a BIST run
+in any state, and the BIST_FAIL registers load once, as the synchronized MBIST_DONE rises. The
+bench's `+test=mbist` (with its parts `mbist_load` and `mbist_abort`) and `+test=mbist_hold
++stuck_sram_bit` fail on the RTL before it and pass on it. The partition's sources are untouched,
+so its layout and sign-off figures stand. Its build was lost again and rebuilt from a clean
+checkout in 3 h 26 min (part-route-7, the same layout as part-route-5 and part-route-6). The top
+is being laid out again on the new RTL. Until that layout has a sign-off run, the top's figures in
+the table below are those of top-signoff-6, whose RTL is older than af7d59e, and the pending list
+still gives them.
 
 The partition is routed to a GDS by the committed flow of commit 37da349 (part-place-5 to
 part-route-5: routability-driven placement, slew repair on an estimate of routed wires, setup
@@ -46,11 +49,11 @@ violations, -145.3 ps at global route after repair, led by the BIST fail bits fr
 under their 1,000 ps bound), and its ECO and sign-off run have not ended (runs/top_backend.rst).
 
 A whole `make signoff` from a clean checkout has not been run: its stages add up to about 9 to 11
-hours on this machine (partition route 83 minutes, partition sign-off run 55 minutes at -j 8, top
-detailed route about 70 minutes, top ECO 1 to 3 hours, top sign-off run about 2 hours), more than
-one working session. The RTL is frozen (doc/plan.rst, RTL freeze), with two changes since: one to
-assertions only, and one to the combiner's s0 register, which moves rs_ready off a clock-gate
-enable.
+hours on this machine (partition build 3 h 9 min to 3 h 26 min with its views, partition sign-off
+run 55 minutes at -j 8, top detailed route about 55 to 70 minutes, top ECO 1 to 3 hours, top
+sign-off run about 2 hours), more than one working session. The RTL is frozen (doc/plan.rst, RTL
+freeze), with three changes since: one to assertions only, one to the combiner's s0 register,
+which moves rs_ready off a clock-gate enable, and the memory BIST boundary of af7d59e.
 
 ![Placed partition (part-place-5): sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
 
@@ -247,8 +250,17 @@ figure. In short:
   flat clock skew (registers 870.8 to 1,130.3 ps at SS, and 654 ps between the top's clk_en
   register and a partition's entry gate) and flat timing fail, as listed in signoff/pending. The
   idle-power figure is top-own-3's (4.28%).
-- RTL freeze is declared at commit a7ee975 (doc/plan.rst, RTL freeze); coverage stays in CI. Two
-  changes since: cc9fbad holds the partition's assertions until its first reset, for the top's
+- Weaknesses of the memory BIST boundary as it now stands. The `mbist_en` pin reaches `ld_ready`
+  and the load's acceptance without a synchronizer, and every sign-off mode holds it by case
+  analysis, so its path to them is not timed by any check; the interface specification requires
+  a change of `mbist_en` while a beat may be offered to meet the core clock's input timing. The
+  job start in `job_seq` still uses the synchronized mode, which is safe only because no load can
+  complete within its two edges of lag and `mbist_en` may not change while a job is loaded;
+  nothing checks that rule. A core reset in the two to three fabric cycles after `mbist_done`
+  rises can still let the BIST_FAIL registers take a mix of cleared and set bits (stated in the
+  interface specification and in the crossing's reason); no test covers that window.
+- RTL freeze is declared at commit a7ee975 (doc/plan.rst, RTL freeze); coverage stays in CI. Three
+  changes since, the last the memory BIST boundary of af7d59e (above), and before it: cc9fbad holds the partition's assertions until its first reset, for the top's
   gate simulations from random start states (it drives no logic), and the combiner's s0 register
   now loads with the port register rs_data instead of at the beat's handshake, so that rs_ready
   reaches no clock-gate enable (top-signoff-4's worst path). The bench passes unchanged with the
