@@ -8,9 +8,6 @@ module fakeram7_64x256 (
   output logic [255:0] rd_out
 );
 
-  localparam string STUCK_MACRO = "cru_tb.dut.u_part2.u_table_bank.g_shard[5].u_sram.u_macro";
-  localparam int STUCK_BIT = 77;
-
   logic [255:0] mem [0:63];
   bit stuck;
 
@@ -27,7 +24,10 @@ module fakeram7_64x256 (
   endfunction
 
   // Bit 77 of one macro of u_part2 reads as 1 under +stuck_sram_bit
-  initial stuck = $test$plusargs("stuck_sram_bit") && plain_name($sformatf("%m")) == STUCK_MACRO;
+  initial begin
+    stuck = $test$plusargs("stuck_sram_bit") &&
+            plain_name($sformatf("%m")) == "cru_tb.dut.u_part2.u_table_bank.g_shard[5].u_sram.u_macro";
+  end
 
   // Synchronous read; a write or an idle cycle keeps the last read word
   always_ff @(posedge clk) begin
@@ -35,7 +35,7 @@ module fakeram7_64x256 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end else begin
-        rd_out <= mem[addr_in] | (256'(stuck) << STUCK_BIT);
+        rd_out <= mem[addr_in] | {178'd0, stuck, 77'd0};
       end
     end
   end
