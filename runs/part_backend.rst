@@ -574,6 +574,11 @@ and detailed route as part-route-5 and part-route-6, with final, GDS and the thr
 156 s a corner) after it, in 3 h 26 min of make wall time. Its route stage took 2 h 41 min and
 36.6 GB beside bench runs.
 
+The build folder was lost a third time. The same command from a clean clone of commit 8d04eeb
+(part-route-8) gave the same global route, repair and detailed route again (28610, 4837, 3807,
+127, 5 and 0 violations), in 3 h 16 min of make wall time: the route stage 2 h 29 min and
+36.3 GB, its detailed route 1 h 40 min, a landing-check run beside it for its first 50 minutes.
+
 The ECO with the clock groups balanced to their median (part-eco-7)
 --------------------------------------------------------------------
 

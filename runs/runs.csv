@@ -126,3 +126,4 @@ part-route-6,c712757 make route-part from a clean clone (synthesis to detailed r
 part-eco-7,57f03d6 make PART_ECO=1 final-part on part-route-6 (8 threads),cru_part,ECO (extraction; repairs with the clock groups brought to their median; route from guides); final; GDS,-626.8,-172817,-419.8,,0 after 15 passes,,"extraction 90 s; repairs 26 min, 6.2 GB: clock group means 632.3-872.1 -> 756.2-795.9 ps (3 far-leaf bins buffered; 26 balance cells removed, 56 BUFx4 added); session view before the route: setup +10.1 ps (350 resized, 312 threshold-voltage swaps), hold +15.0 ps (2483 hold buffers); 4902 nets to reroute and 2682 more over new cells; route from guides 2 h 38 min at 8 threads, 35.6 GB, 33734 7791 5915 704 344 241 195 86 77 59 36 15 7 7 0 violations; final 112 s, GDS 54 s; extracted after the route (slack columns): setup -626.8 ps (TNS -172.8 ns) on chal_data inputs, hold -419.8 ps (TNS -752.5 ns) into u_fold/w_lo[31]; a path probe reads the clock nets: 452 ps of wire from clock_root_drive to clkbuf_0_clk (39.8 fF), 166.8 ps into clkbuf_1_1_0_clk_regs, 211 ps from the far-leaf buffer clk_far_1 to w_lo[31] (0.9 fF); not taken: PART_ECO stays 0; no sign-off run"
 part-eco-7-probe,0ecb086 (probe scripts outside the repository on part-eco-7's database and SPEF and on part-route-6),cru_part,timing and wire probe,-626.8,,-419.8,,,,"worst hold path into u_fold/w_lo[31]: capture clock 452.0 ps at clkbuf_0_clk (its input net 39.8 fF), 211.2 ps at clk_far_1 (long leaf net into it; output net 0.5 um); worst setup path chal_data[86] through four hold buffers (251 ps slew at hold19580); the root drive's net clk routed 563 um after the ECO route against 225 um in part-route-6 (M4 247 against 36 um)"
 part-route-7,7dbcc1e make final-part part-views from a clean clone (synthesis to views; 8 threads),cru_part,global and detailed route; final; GDS; views,-43.7,-804,-108.4,0,0 after 6 passes (28610 after the first),33935,"rebuild after the build folder was lost again: synthesis 250 s; placement 17 min; tree 12.8 min; route stage 2 h 41 min at 36.6 GB peak beside the bench and specification work (4 to 6 cores); the same global route (-43.7 ps, TNS -0.80 ns, hold -108.4 ps) and detailed route (28610 4837 3807 127 5 0) as part-route-5 and part-route-6; final 109 s, GDS 31 s, views 130 to 156 s a corner; make wall time 3 h 26 min; area figure is placement's"
+part-route-8,8d04eeb make final-part part-views from a clean clone (synthesis to views; 8 threads),cru_part,global and detailed route; final; GDS; views,-43.7,-804,-108.4,0,0 after 6 passes (28610 after the first),33935,"rebuild after the build folder was lost a third time: synthesis 241 s; placement 18 min; tree 14.8 min; route stage 2 h 29 min at 36.3 GB peak (detailed route 1 h 40 min) beside a landing-check run for the first 50 minutes; the same global route (-43.7 ps, TNS -0.80 ns, hold -108.4 ps) and detailed route (28610 4837 3807 127 5 0) as part-route-5 to part-route-7; final 117 s, GDS 48 s, views 165 to 184 s a corner; make wall time 3 h 16 min; area figure is placement's"
