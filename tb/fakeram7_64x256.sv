@@ -11,13 +11,24 @@ module fakeram7_64x256 (
   logic [255:0] mem [0:63];
   bit stuck;
 
-  // A netlist may carry the hierarchy as one escaped name, so backslashes and spaces are dropped
+  // The macro's path without the forms that synthesis and layout give it: a netlist may carry
+  // the hierarchy as one escaped name, so backslashes and spaces are dropped, and flattening
+  // prefixes an instance name with u_ again, so each level loses its leading u_ prefixes.
+  // A for loop over characters, which Icarus and Verilator both take.
   function automatic string plain_name(string path);
     string name;
+    string level;
     name = "";
-    foreach (path[i]) begin
-      if (path[i] != "\\" && path[i] != " ") begin
-        name = {name, string'(path[i])};
+    level = "";
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i == path.len() || path[i] == ".") begin
+        while (level.len() > 2 && level.substr(0, 1) == "u_") begin
+          level = level.substr(2, level.len() - 1);
+        end
+        name = (name == "") ? level : {name, ".", level};
+        level = "";
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        level = {level, string'(path[i])};
       end
     end
     return name;
@@ -26,7 +37,7 @@ module fakeram7_64x256 (
   // Bit 77 of one macro of u_part2 reads as 1 under +stuck_sram_bit
   initial begin
     stuck = $test$plusargs("stuck_sram_bit") &&
-            plain_name($sformatf("%m")) == "cru_tb.dut.u_part2.u_table_bank.g_shard[5].u_sram.u_macro";
+            plain_name($sformatf("%m")) == "cru_tb.dut.part2.table_bank.g_shard[5].sram.macro";
   end
 
   // Synchronous read; a write or an idle cycle keeps the last read word
