@@ -32,6 +32,7 @@ function_part=$!
 
 step ext-mul-unit tests/unit/run_ext_mul.sh
 step model-timing python3 tests/unit/test_model_timing.py
+step function-check-selftest tests/unit/test_function_passed.sh
 step place-part make BUILD="$BUILD" NUM_CORES=6 place-part
 step check-placed-part make BUILD="$BUILD" check-placed-part
 step check-floorplan-part make BUILD="$BUILD" check-floorplan-part
@@ -40,14 +41,18 @@ step early-part signoff run signoff/cru_part.toml --early "$BUILD/cru_part/3_pla
 step synth-top make BUILD="$BUILD" PART_VIEW_DB="$BUILD/cru_part/3_place.odb" PART_VIEW_SPEF= synth-top
 step early-top signoff run signoff/cru_top.toml --early "$BUILD/cru_top/1_synth.v" -j 6 --out "$BUILD/signoff/early_top"
 
-# The background steps report through their own exit codes
+# The background steps' counts stay in their subshells: each function step passes only if its log
+# has a PASS line for each of its five checks and a verdict (scripts/function_passed.sh)
 wait $function_top || true
 wait $function_part || true
 for name in function-top function-part; do
-  if grep -q "SIGNOFF \(PARTIAL\|OPEN\|PASS\)" "$LOGS/$name.log"; then
+  if scripts/function_passed.sh "$LOGS/$name.log"; then
     passed=$((passed + 1))
+    echo "ci: $name passed its five checks"
   else
     failed=$((failed + 1))
+    echo "ci: $name FAILED"
+    tail -n 25 "$LOGS/$name.log"
   fi
 done
 
