@@ -20,13 +20,26 @@ foreach {check side} {setup max hold min} {
     -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/${check}_across.rpt
 }
 
-# Registers that no clock reaches would have no path at all.
+# Registers that no clock reaches would have no path at all. A clock pin that the mode's case
+# analysis holds at a constant (a clock gate whose enable the mode closes, as mbist_en closes the
+# load registers' gates in bist) has no edge in that mode, so it is listed in held_clock_pins.txt
+# and counted; any other clock pin without a clock stops the session.
 set unclocked {}
+set held {}
 foreach pin [all_registers -clock_pins] {
   if {[llength [get_property $pin clocks]] == 0} {
-    lappend unclocked [get_full_name $pin]
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value eq "0" || $value eq "1"} {
+      lappend held "[get_full_name $pin] $value"
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
   }
 }
+set held_file [open $out/held_clock_pins.txt w]
+puts $held_file [join $held "\n"]
+close $held_file
+puts "flat: $mode $corner: [llength $held] register clock pins held constant by case analysis"
 if {[llength $unclocked]} {
   error "[llength $unclocked] register clock pins see no clock in $mode, for example [lrange $unclocked 0 4]"
 }

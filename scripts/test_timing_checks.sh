@@ -74,6 +74,18 @@ expect_failure flat_unannotated_net "loaded nets have no parasitics" \
   python3 scripts/flat_timing.py "${flat_inputs[@]}" --part-parasitics "$out/inputs/part_one_net_less" \
   --clocks ideal --out "$out/flat_unannotated_net"
 
+# Flat timing, a register whose clock pin is cut: no clock and no constant, so the session stops
+awk '!done && /^ *(DFF|SDF)[A-Za-z0-9_]* / {inreg = 1}
+     inreg && !done && /\.CLK\(/ {sub(/\.CLK\([^)]*\)/, ".CLK()"); done = 1}
+     {print}' "$TIMING_TOP_NETLIST" > "$out/inputs/top_cut_clock.v"
+if cmp -s "$TIMING_TOP_NETLIST" "$out/inputs/top_cut_clock.v"; then
+  echo "test_timing_checks: no register clock pin found to cut in $TIMING_TOP_NETLIST"
+  missed=$((missed + 1))
+fi
+expect_failure flat_cut_clock "register clock pins see no clock in func" \
+  python3 scripts/flat_timing.py "${flat_inputs[@]}" --top-netlist "$out/inputs/top_cut_clock.v" \
+  --clocks ideal --out "$out/flat_cut_clock"
+
 # Flat timing, a miss: the core clock at 300 ps
 mkdir -p "$out/inputs/fast_clock"
 sed 's/-name core_clk -period 1000/-name core_clk -period 300/' constraints/cru_top.func.sdc \
