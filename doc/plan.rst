@@ -957,7 +957,7 @@ a buffered ``scan_en``. With ``scan_en`` forced to 1 it fails.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a7ee975, the last change to ``rtl/``. It was declared once the first
+The RTL was frozen at commit a7ee975. The freeze was declared once the first
 routed runs of both levels had been read: the misses they show (the partition's setup and hold at
 the SRAM read data, the slew of the table-bank nets, the top's challenge inputs) come from the
 clock tree, the repairs and the wires from the north pins, which no RTL change shortens, so none
@@ -984,7 +984,8 @@ and its commit message names it. Three have been made.
   then: an update reads it only while the step machine runs it, and a round sum loads the port
   register only from the idle step, after the update has ended. ``rs_ready`` now reaches only
   registers. The bench's runs pass unchanged, with the same job cycles (16,653).
-- Three faults at the memory BIST boundary of the top, each found by a failing bench run. A load
+- Three faults at the memory BIST boundary of the top, each found by a failing bench run, mended
+  in commit af7d59e, the last change to ``rtl/``. A load
   beat could be taken in the two cycles after ``mbist_en`` rose, and after a core reset released
   with ``mbist_en`` at 1, because ``ld_ready`` followed the synchronized mode. BIST then
   overwrote the descriptor memory. A run cut short by a fall of ``mbist_en`` went on to its end,
@@ -993,4 +994,5 @@ and its commit message names it. Three have been made.
   ``mbist_en`` pin, ``mbist_ctrl`` ends the run whenever the synchronized mode falls and compares
   only reads issued under BIST, and the BIST_FAIL registers load once, as the synchronized
   MBIST_DONE rises. The change is confined to the top (``ld_if``, ``mbist_ctrl``, ``ahb_regs``,
-  ``cru_top``), so the partition's layout stands and the top is laid out again from synthesis.
+  ``cru_top``), so the partition's layout stands and the top is laid out again from synthesis
+  (top-final-1, signed off as top-signoff-9, without the ECO stage; runs/top_backend.rst).
