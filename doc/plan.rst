@@ -920,8 +920,10 @@ from random start states, which is where the resets are tested from an arbitrary
        ``mbist_en``, which give no ``mbist_done`` and no fail, and a rise after a cut, which
        runs the whole March C- (also alone as ``+test=mbist_abort``)
    * - ``+test=mbist_hold +stuck_sram_bit``
-     - bit 77 of one table SRAM of ``u_part2`` stuck at 1: BIST_FAIL1 reads 0x00000020 after the
-       run and keeps it through a core reset, with ``mbist_en`` lowered in the reset or before it
+     - one bit of one table SRAM in each partition stuck at 1 (``u_part0`` shard 12, ``u_part1``
+       shard 0, ``u_part2`` shard 5, ``u_part3`` shard 9): BIST_FAIL0 reads 0x00011000 and
+       BIST_FAIL1 0x02000020 after the run, and both keep it through a core reset, with
+       ``mbist_en`` lowered in the reset or before it
    * - ``+test=claims``
      - jobs with every claim count from 1 to 8, against the model
    * - ``+test=stalls``

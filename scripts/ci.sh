@@ -33,6 +33,7 @@ function_part=$!
 step ext-mul-unit tests/unit/run_ext_mul.sh
 step model-timing python3 tests/unit/test_model_timing.py
 step function-check-selftest tests/unit/test_function_passed.sh
+step sram-stuck-bit tests/unit/run_stuck_bit.sh
 step place-part make BUILD="$BUILD" NUM_CORES=6 place-part
 step check-placed-part make BUILD="$BUILD" check-placed-part
 step check-floorplan-part make BUILD="$BUILD" check-floorplan-part

@@ -58,7 +58,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
-# Memory BIST must report a stuck bit in one table SRAM
+# Memory BIST must report a stuck bit in one table SRAM of each partition
 [[fault]]
 patch = "tests/faults/stuck_sram_bit.patch"
 fails = "bench:run/test=mbist"

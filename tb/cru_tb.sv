@@ -1431,7 +1431,9 @@ module cru_tb;
       fail("bench: mbist_hold needs +stuck_sram_bit");
       return;
     end
-    bist_fail_model = {32'h0, 32'h0000_0020, 32'h0};
+    // One stuck bit in a table macro of each partition (the SRAM model): u_part0 shard 12,
+    // u_part1 shard 0, u_part2 shard 5 and u_part3 shard 9
+    bist_fail_model = {32'h0, 32'h0200_0020, 32'h0001_1000};
 
     // mbist_en lowered in the eighth cycle of the core reset
     @(negedge core_clk);
