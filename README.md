@@ -35,6 +35,12 @@ so no layout with the ECO has been signed off. The databases and reports of thes
 with the build folder before their records landed; their figures stand in runs/runs.csv and
 runs/top_backend.rst.
 
+The top has since been rebuilt by the committed flow with its ECO stage around the rebuilt
+partition (top-place-20 to top-eco-11, runs/top_backend.rst). Its routed database is the same as
+top-final-1's, and the ECO's repairs gave top-eco-10's figures again (-132.4 ps of setup and
++15.0 ps of hold in the session's view). At this commit its kept-wire route had stopped once on a
+pin without an access point and was running again; no sign-off run of that layout exists yet.
+
 The partition's build from a clean checkout took 1 h 53 min this time (part-route-9, the same
 layout as part-route-5 to part-route-8). A whole `make signoff` from a clean checkout has not been
 run: its stages add up to about 7 to 11 hours on this machine (partition build 1 h 50 min to 3 h
