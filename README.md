@@ -38,8 +38,9 @@ runs/top_backend.rst.
 The top has since been rebuilt by the committed flow with its ECO stage around the rebuilt
 partition (top-place-20 to top-eco-11, runs/top_backend.rst). Its routed database is the same as
 top-final-1's, and the ECO's repairs gave top-eco-10's figures again (-132.4 ps of setup and
-+15.0 ps of hold in the session's view). At this commit its kept-wire route had stopped once on a
-pin without an access point and was running again; no sign-off run of that layout exists yet.
++15.0 ps of hold in the session's view). At this commit its kept-wire route had stopped twice on a
+pin without an access point (about 45 minutes a try) and was running a third time; no sign-off
+run of that layout exists yet.
 
 The partition's build from a clean checkout took 1 h 53 min this time (part-route-9, the same
 layout as part-route-5 to part-route-8). A whole `make signoff` from a clean checkout has not been
