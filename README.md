@@ -38,9 +38,12 @@ runs/top_backend.rst.
 The top has since been rebuilt by the committed flow with its ECO stage around the rebuilt
 partition (top-place-20 to top-eco-11, runs/top_backend.rst). Its routed database is the same as
 top-final-1's, and the ECO's repairs gave top-eco-10's figures again (-132.4 ps of setup and
-+15.0 ps of hold in the session's view). At this commit its kept-wire route had stopped twice on a
-pin without an access point (about 45 minutes a try) and was running a third time; no sign-off
-run of that layout exists yet.
++15.0 ps of hold in the session's view). Its kept-wire route stopped twice on a pin without an access
+point (about 45 minutes a try) and routed clean on the third, and final and GDS followed
+(top-final-2). The route stage's own report on its extracted result reads setup -137.8 ps (input
+ch_data[0], the BIST fail bits at -135.5 ps, the clk_en gating checks at -113.4 ps), hold -8.7 ps
+and 122 slew pins; these are the flow's figures, and no whole sign-off run of top-final-2 exists
+yet.
 
 The partition's build from a clean checkout took 1 h 53 min this time (part-route-9, the same
 layout as part-route-5 to part-route-8). A whole `make signoff` from a clean checkout has not been
