@@ -997,4 +997,5 @@ and its commit message names it. Three have been made.
   only reads issued under BIST, and the BIST_FAIL registers load once, as the synchronized
   MBIST_DONE rises. The change is confined to the top (``ld_if``, ``mbist_ctrl``, ``ahb_regs``,
   ``cru_top``), so the partition's layout stands and the top is laid out again from synthesis
-  (top-final-1, signed off as top-signoff-9, without the ECO stage; runs/top_backend.rst).
+  (top-final-1, without the ECO stage, whose whole sign-off run top-signoff-9 ends SIGNOFF OPEN;
+  and top-final-2, with it; runs/top_backend.rst).
