@@ -29,13 +29,17 @@ TOP_SETTINGS := $(TOP_THREADS) $(TOP_DROUTE_THREADS) $(TOP_SPINE) $(TOP_DESC_X) 
   $(shell $(OPENROAD) -version 2>/dev/null)
 TOP_VIEWS := $(PART_VIEWS)/cru_part.lef $(PART_VIEWS)/cru_part_slow.lib $(PART_VIEWS)/cru_part_fast.lib
 
-.PHONY: part-views synth-top floorplan-top place-top picture-top
+.PHONY: part-views synth-top floorplan-top place-top picture-top picture-final-top
 
 part-views: $(TOP_VIEWS) $(PART_VIEWS)/cru_part_typical.lib
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_3_scan.odb
 place-top: $(TOP)/3_place.odb
 picture-top: $(TOP)/3_place.png
+# The routed top; it reads the final DEF and never starts the flow.
+picture-final-top:
+	@test -f $(TOP)/6_final.def || { echo "picture-final-top: no $(TOP)/6_final.def"; exit 1; }
+	PART_VIEWS=$(PART_VIEWS) python3 $(TOP_FLOW)/final_picture.py $(TOP)/6_final.def $(TOP)/6_final.png
 
 # Partition views, one corner a session, from the routed partition and its extracted parasitics.
 # CI names the placed database instead, with no SPEF.
