@@ -106,12 +106,13 @@ Clocks
 ``core_clk`` and ``fab_clk`` enter at the south centre and rise in the south channel to a root at
 the spine centre. From there a balanced trunk drives the four partitions' clock pins and the
 top's own registers, which are delayed to match the partitions' internal insertion delay. Skew
-across the block must be at most 100 ps; the own flat check reads 837.9 ps between the top's
-clk_en register and a partition's entry gate, and registers from 794.7 to 1,133.7 ps at SS
-(top-own-3, open in signoff/pending). After routing, the ECO stage brings the port registers to
+across the block must be at most 100 ps; the own flat check reads 720.8 ps between the top's
+clk_en register and a partition's entry gate, and registers from 1,025.1 to 1,319.2 ps at SS
+(top-own-6, open in signoff/pending). After routing, the ECO stage brings the port registers to
 within 30 ps of their median arrival at the slow corner (delay cells ahead of early leaves, late
 registers moved to a leaf near the median), so that they stay within 50 ps of the mean from which
-the port budgets count (39.6 ps at SS in top-signoff-4).
+the port budgets count; sign-off reads 49.8 ps at SS in func and 50.3 ps in bist, just over the
+limit (top-signoff-10, open in signoff/pending).
 
 Every port budget counts from the mean clock arrival at the block's port registers, not from the
 clock pin. The chip's clock tree must therefore deliver ``core_clk`` so that these registers see

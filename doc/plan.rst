@@ -998,4 +998,4 @@ and its commit message names it. Three have been made.
   MBIST_DONE rises. The change is confined to the top (``ld_if``, ``mbist_ctrl``, ``ahb_regs``,
   ``cru_top``), so the partition's layout stands and the top is laid out again from synthesis
   (top-final-1, without the ECO stage, whose whole sign-off run top-signoff-9 ends SIGNOFF OPEN;
-  and top-final-2, with it; runs/top_backend.rst).
+  and top-final-2, with it, whose run top-signoff-10 ends SIGNOFF OPEN; runs/top_backend.rst).

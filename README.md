@@ -18,20 +18,13 @@ Which layout each level's figures come from:
   that the committed flow builds; a clean checkout has rebuilt that layout unchanged since
   part-route-5, and part-signoff-4 and part-signoff-5 on it read the same figures. The run ends
   SIGNOFF OPEN with 25 checks passed and slack, electrical and clocks open.
-- **Top.** The figures of the targets table are top-signoff-9's, the whole sign-off run of
-  top-final-1: the top on the memory BIST boundary, built by the flow of commit 8d04eeb with
-  `TOP_ECO=0`, that is without the ECO stage, and run from a checkout of 65f16f1 with the SRAM
-  model's instance-path match (commit 73c0d48). It ends SIGNOFF OPEN with 26 checks passed and slack,
-  electrical, clocks and levels open. `make final-top` runs the ECO stage and builds top-final-2,
-  on which only sign-off's slack, clocks and electrical checks have run (top-timing-1, commit
-  a60a539), and no whole run. top-timing-1 reads setup -136.8 ps at SS (ch_data[0] into
-  u_chal_if/raw_data[0], 134 endpoints, TNS -8.34 ns), hold -8.7 ps at FF (2 endpoints), 122 pins
-  over the slew limit (worst 915.6 ps), 14 clock pins up to 79.5 ps at TT, and port register skew
-  50.3 ps against 50 ps in bist at SS; all three checks are open.
+- **Top.** The figures are top-signoff-10's (commit ef3c0ca), the whole sign-off run of
+  top-final-2, the layout that `make final-top` builds with its ECO stage, and the own scripts'
+  are top-own-6's on the same layout. The run ends SIGNOFF OPEN with 26 checks passed and slack,
+  electrical, clocks and levels open.
 
-The own scripts' figures are top-own-5's, on top-signoff-9's outputs, except where a row of the
-table names another run. runs/runs.csv gives each run's commit and runs/part_backend.rst and
-runs/top_backend.rst its record.
+runs/runs.csv gives each run's commit, and runs/part_backend.rst and runs/top_backend.rst its
+record.
 
 ![Placed partition (part-place-5): sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
 
@@ -39,33 +32,33 @@ runs/top_backend.rst its record.
 
 ## Targets and measured results
 
-Partition figures: part-signoff-6. Top figures: top-signoff-9 on top-final-1 (built with
-`TOP_ECO=0`); top-final-2's are in the status above. Rows that name another run say so.
+Partition figures: part-signoff-6. Top figures: top-signoff-10 and top-own-6 on top-final-2.
+Rows that name another run say so.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | job cycles, eight claims | 17,000 | 16,653 (2.0% margin) | bench `+test=workload`, signoff bench at both levels | met |
 | partition placed at 1.0 GHz, SS | WNS >= -50 ps | +11.6 ps, TNS 0 (hold +15.2 ps) | part-place-5 | met |
 | top placed at 1.0 GHz, SS | WNS >= -50 ps | -26.8 ps at global route (TNS -0.34 ns, no overflow; internal path u_combiner/u_operands into u_rs_data), every port path met; -109.0 ps at the placement estimate, which averages wire resistance over all layers and so reads the M7 port runs pessimistic | top-place-14 | met at global route |
-| top routed | no overflow, no router violations | top-final-1: routing check passes; top-final-2: global route after the tree 0 overflow, detailed route and ECO route 0 violations | top-signoff-9; top-route-15, top-droute-7, top-eco-11 | met |
-| setup and hold in every mode, routed | no negative slack | partition: setup -94.2 ps (SS, 1,619 endpoints), hold -93.8 ps (FF, 871 endpoints); top: setup -168.9 ps (SS, func, u_job_seq/clk_en into u_part1's clk_en gating check, 141 endpoints, TNS -7.50 ns), -137.5 ps in shift (BIST fail bits into u_ahb_regs/bist_fail under the 1.0 ns crossing bound), -32.4 ps at TT on ch_data[0], output setup -107.7 ps (u_part3's scan output to scan_out[12]); hold -35.7 ps at FF on ld_data[0] (315 endpoints); bist mode meets | part-signoff-6, top-signoff-9 | open |
-| flat timing, both levels' netlists and SPEFs | no negative slack | func SS setup -204.3 ps; SS hold -79.1 ps inside the partitions, -36.5 ps across the boundary; FF hold -93.8 ps (the partitions' own); bist mode did not run (128 clock pins held by case analysis, which the script then stopped on) | own `make flat-timing` (top-own-5) | open |
-| slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 210 data pins over at SS, worst 0.572 ns; 14 clock pins over at TT, worst 424 ps (u_fold/w_lo[95], 119 um from its clock driver); top: 744 pins over at SS, 613 of them on two constant nets of u_tail_unit each driven by an inverter on a tie cell (worst 2.09 ns); 6 clock pins up to 77.0 ps at TT | part-signoff-6, top-signoff-9 | open |
-| layout checks | signoff | partition: all pass; top: routing, LVS, DRC, IR and power pass | part-signoff-6, top-signoff-9 | met at both levels |
-| RTL to final netlist | signoff rtl | partition passes; top passes (6 of 6) | part-signoff-6, top-signoff-9 | met |
-| gate simulation | all runs, four starts | partition 22 of 22; top 24 of 24 | part-signoff-6, top-signoff-9 | met |
-| scan inputs inert in func and bist (backs the setup false path from scan_in) | same outputs, macro accesses and unloaded chains with scan_in held and random | pass in both modes (18,706 and 62,990 macro accesses) | own `make scan-inert-sim-top` (top-own-5) | met |
-| scan shift through every chain | every bit | the partition's 4 chains pass; the top's 20 chains have no result on top-final-1 (the bench did not build: a generated Verilator header was read cut short) | own `make scan-shift-sim` (top-own-5) | open |
-| no unknown control output after reset | four-state | 12 control outputs of cru_top and 4 of cru_part known | own `make four-state-sim` (top-own-5) | met |
-| SLVT share | at most 28% of instances | pass (the figure was not kept) | own `make slvt-share` (top-own-5) | met |
-| port register skew (sign-off clocks) | 50 ps (core), 125 ps (fabric) | partition: 75.7 ps at SS, 69.3 ps at TT, 65.6 ps at FF (u_eval/s2[3] early; 3 to 22 of 567); top: within both limits | part-signoff-6, top-signoff-9 | open at the partition |
-| clock skew across instances | 100 ps | flat registers 1,036.8 to 1,319.3 ps at SS; 790.4 ps from the top's clk_en register to u_part0's entry gate | own `make clock-skew` (top-own-5) | open |
-| static IR, top's own drop | 1.1% | passes (the figure was not kept); VDD 0.98%, VSS 1.09% (7.6 mV) on an earlier top layout, with bumps at 50 um, feed points on the three straps of its net under each 16 um pad | top-signoff-9; top-signoff-4 | met |
-| static IR at clock-tree cells | 2% at 1.25 x virus power | not run on top-final-1; 0.989% (5,194 clock cells, each rail alone) on an earlier top layout | own `make ir-clock-cells` (top-own-4) | open on top-final-1 |
-| idle standard-cell power | 15% of full load | 3.52% (3.222 mW idle against 91.451 mW with the workload's activity, TT, macros out) | own `make idle-power` (top-own-5) | met |
-| memory BIST on every macro | passes in final-netlist simulation | passes on both levels' final netlists (`+test=mbist`), and `+test=mbist_hold +stuck_sram_bit` finds the stuck bit on the top's | part-signoff-6, top-signoff-9 | met |
+| top routed | no overflow, no router violations | routing check passes; global route after the tree 0 overflow, detailed route and ECO route 0 violations | top-signoff-10; top-route-15, top-droute-7, top-eco-11 | met |
+| setup and hold in every mode, routed | no negative slack | partition: setup -94.2 ps (SS, 1,619 endpoints), hold -93.8 ps (FF, 871 endpoints); top: setup -136.8 ps (SS, func, ch_data[0] into u_chal_if/raw_data[0], 134 endpoints, TNS -8.34 ns), -135.5 ps in shift (BIST fail bits into u_ahb_regs/bist_fail under the 1.0 ns crossing bound, through the partition view), clk_en gating checks -113.4 ps, output setup -105.8 ps (u_part3's scan output to scan_out[12]), -35.1 ps at TT on ch_data[0]; hold -8.7 ps at FF (2 endpoints) | part-signoff-6, top-signoff-10 | open |
+| flat timing, both levels' netlists and SPEFs | no negative slack | func SS setup -166.6 ps (u_ld_if into u_part1/wr_data_q[93]; 6,591 endpoints, most of them the partitions' own); SS hold -79.1 ps inside the partitions, -5.9 ps across the boundary; FF hold -93.8 ps inside, -13.4 ps across; the BIST fail bits meet their bound flat by 702.8 ps | own `make flat-timing` (top-own-6) | open |
+| slew, routed | 320 ps (data), 60 ps at TT (clock) | partition: 210 data pins over at SS, worst 0.572 ns; 14 clock pins over at TT, worst 424 ps (u_fold/w_lo[95], 119 um from its clock driver); top: 122 pins over at SS, worst 915.6 ps, 88 of them on the ch_data port nets; 14 clock pins up to 79.5 ps at TT | part-signoff-6, top-signoff-10 | open |
+| layout checks | signoff | partition: all pass; top: routing, LVS, DRC, IR and power pass | part-signoff-6, top-signoff-10 | met at both levels |
+| RTL to final netlist | signoff rtl | partition passes; top passes (6 of 6) | part-signoff-6, top-signoff-10 | met |
+| gate simulation | all runs, four starts | partition 22 of 22; top 24 of 24 | part-signoff-6, top-signoff-10 | met |
+| scan inputs inert in func and bist (backs the setup false path from scan_in) | same outputs, macro accesses and unloaded chains with scan_in held and random | pass in both modes (18,706 and 62,990 macro accesses) | own `make scan-inert-sim-top` (top-own-6) | met |
+| scan shift through every chain | every bit | the partition's 4 chains and the top's 20 pass | own `make scan-shift-sim` (top-own-6) | met |
+| no unknown control output after reset | four-state | 12 control outputs of cru_top and 4 of cru_part known | own `make four-state-sim` (top-own-6) | met |
+| SLVT share | at most 28% of instances | 1.7% in the partition, 0.7% of the top's own cells, 1.5% flat | own `make slvt-share` (top-own-6) | met |
+| port register skew (sign-off clocks) | 50 ps (core), 125 ps (fabric) | partition: 75.7 ps at SS, 69.3 ps at TT, 65.6 ps at FF (u_eval/s2[3] early; 3 to 22 of 567); top: 50.3 ps at SS in bist (9 of 661, u_ld_if/u_data_low/q[84] late), 49.8 ps in func and shift, fabric 11.3 ps | part-signoff-6, top-signoff-10 | open at both levels |
+| clock skew across instances | 100 ps | register arrivals at SS 1,025.1 to 1,319.2 ps; setup skew -720.8 ps between the top's clk_en register and u_part0's entry gate | own `make clock-skew` (top-own-6) | open |
+| static IR, top's own drop | 1.1% | VDD 0.988% (6.91 mV), VSS 1.099% (7.69 mV), with bumps at 50 um, feed points on the three straps of its net under each 16 um pad | top-signoff-10 | met |
+| static IR at clock-tree cells | 2% at 1.25 x virus power | 1.037% (5,393 clock cells, each rail alone) | own `make ir-clock-cells` (top-own-6) | met |
+| idle standard-cell power | 15% of full load | 3.52% (3.223 mW idle against 91.490 mW with the workload's activity, TT, macros out) | own `make idle-power` (top-own-6) | met |
+| memory BIST on every macro | passes in final-netlist simulation | passes on both levels' final netlists (`+test=mbist`), and `+test=mbist_hold +stuck_sram_bit` finds the stuck bit on the top's | part-signoff-6, top-signoff-10 | met |
 | partition cells | estimate 26,000, ceiling 52,000 | 57,102 at MULTS = 3 | ORFS synthesis (part-signoff-6) | over the estimate |
-| top cells (own) | estimate 15,000, ceiling 30,000 | 44,140 in the synthesized netlist (tail unit's multiplier at MULTS = 1) | ORFS synthesis (top-signoff-9) | over the ceiling, under the size check's 45,000 |
+| top cells (own) | estimate 15,000, ceiling 30,000 | 44,140 in the synthesized netlist (tail unit's multiplier at MULTS = 1) | ORFS synthesis (top-signoff-10) | over the ceiling, under the size check's 45,000 |
 | coverage, lines and branches | 90% | pass at both levels | signoff coverage (top-function-2, part-function-2) | met |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; partition 27 of 30 and 17 of 20 | signoff mutants (top-function-2, part-function-2) | met, survivors listed below |
 
@@ -150,37 +143,33 @@ run that the figure is of, and its reason. The causes, and what has been tried:
 - Top, north ports: the round-sum and challenge pins sit on M7 over a partition (design
   specification, floorplan), so each port's run to the spine has no buffer on the way. At the
   BUFx2 of the input constraints, ch_data[0]'s 77.7 fF gives a 644 ps edge at the pin and the worst
-  slew at its buffer (top-timing-1); it is the worst setup path, and the ch_data nets hold 88 of
-  top-final-2's slew pins.
-- Top, BIST fail bits (-135.5 ps in shift on top-final-2, under the 1.0 ns crossing bound): the
-  partition view's arc from core_clk to mbist_fail holds the partition's own clock insertion delay
+  slew at its buffer; it is the worst setup path, and the ch_data nets hold 88 of the slew pins.
+- Top, BIST fail bits: the partition view's arc from core_clk to mbist_fail holds the partition's own clock insertion delay
   (about 1,056 ps), and `-ignore_clock_latency` takes off only the top's, so no top wire meets the
   bound through the abstract. Read flat, the path holds only the fail register's clock-to-output and
-  the wires; no flat reading of that bound has been made. A core-clock register stage for the fail
+  the wires, and meets (flat timing in the table). A core-clock register stage for the fail
   bits at the top, ahead of the crossing, would take the partition's insertion out of the bounded
   path; that is an RTL change after the freeze and has not been made.
 - Top, clk_en gating checks into the partitions: each partition's entry clock gate sits at its
   clock pin, about 0.75 ns ahead of the top's registers, which the top's delay chain matches to
   the partitions' internal insertion, so the enable's path from its top register has about 0.2 ns.
-  The ECO stage moves that register to an earlier clock net (-65.5 ps in its session, top-eco-10);
-  routed, the check reads -113.4 ps at u_part1 and -106.8 ps at u_part3 (top-eco-11).
-- Top, scan outputs (-105.8 ps on top-final-2): the partition's arc to scan_out holds its
+  The ECO stage moves that register to an earlier clock net (-65.5 ps in its session, top-eco-11);
+  routed, it reads -113.4 ps at u_part1 and -106.8 ps at u_part3.
+- Top, scan outputs: the partition's arc to scan_out holds its
   insertion delay too (1.095 ns at SS), against the 600 ps output budget that the func and bist
   constraints give the idle scan ports.
 - Top, port paths in general: budgets count from the mean clock arrival, about 1.05 ns at SS, and
   the 5% derate on that insertion, late at launch and early at capture, takes about 100 ps of each
   port path.
-- Flat timing and clock skew across instances (top-own-5): read flat, the registers' clock
-  arrivals at SS spread over about 280 ps, against the 100 ps allowed, and the top's clk_en register
-  is clocked about 0.8 ns after the partitions' entry gates that it feeds (the gating item above).
-  The top's tree is balanced against the insertion delays of the partitions' views; no change aimed
-  at the flat spread has been tried. The bist session of flat timing stopped on clock pins that the
-  mode's case analysis holds constant; the script now lists such pins and goes on, which has run
-  only on a small netlist.
+- Flat timing and clock skew across instances: read flat, the registers' clock arrivals at SS
+  spread over about 290 ps, against the 100 ps allowed, and the top's clk_en register is clocked
+  about 0.7 ns after the partitions' entry gates that it feeds (the gating item above). The top's
+  tree is balanced against the insertion delays of the partitions' views; no change aimed at the
+  flat spread has been tried. Most of the flat setup and hold misses are the partitions' own.
 - Flow: the ECO's kept-wire route can stop on a pin without an access point (DRT-1231), about 45
   minutes into a try, on a net that the ECO did not touch; the flow clears that net and runs the
   route again. A check of pin access ahead of the route is not written.
-- The top's crossings check passes (top-signoff-9), with the 16 partition scan inputs listed for
+- The top's crossings check passes, with the 16 partition scan inputs listed for
   func and bist. The crossing list names a weakness: STATUS.BUSY and LOADED are decoded from the
   sequencer's state ahead of their synchronizers, so a decode glitch can reach STATUS for one
   fabric cycle.
