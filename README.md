@@ -19,7 +19,8 @@ Which layout each level's figures come from:
   part-route-5, and part-signoff-4 and part-signoff-5 on it read the same figures. The run ends
   SIGNOFF OPEN with 25 checks passed and slack, electrical and clocks open.
 - **Top.** The figures are top-signoff-10's (commit ef3c0ca), the whole sign-off run of
-  top-final-2, the layout that `make final-top` builds with its ECO stage, and the own scripts'
+  top-final-2, the layout that `make final-top` builds with its ECO stage (built at commit 23620be;
+  its stages, constraints and RTL are unchanged since), and the own scripts'
   are top-own-6's on the same layout. The run ends SIGNOFF OPEN with 26 checks passed and slack,
   electrical, clocks and levels open.
 
@@ -29,6 +30,8 @@ record.
 ![Placed partition (part-place-5): sixteen table SRAMs in four columns, the band along the spine edge at the bottom](runs/cru_part_place.png)
 
 ![Placed top (top-place-14): four partition abstracts around the 80 um spine, the logic at its centre and the memory pairs towards its ends, the north channel left empty and a column of AHB, reset and clock cells in the south channel, under the M7 to M9 grid](runs/cru_top_place.png)
+
+![Routed top (top-final-2): wires on M2 to M7, the M7 port runs over the partitions to the spine and the M6 wiring along it, the memory pairs in the spine; M8 and M9 and cell outlines left out](runs/cru_top_final.png)
 
 ## Targets and measured results
 
