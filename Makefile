@@ -125,6 +125,35 @@ $(eval $(call stamp,$(PART)/clock_eco.stamp,$(PART)/5_route.odb $(PART_FLOW)/clo
 $(PART)/5_4_clock_eco_grt.odb: $(PART)/clock_eco.stamp
 	$(call PART_RUN,clock_eco)
 
+# Clock tree balanced on routed arrivals (flow/cru_part/cts_cal.tcl), an experiment in a folder of
+# its own (PART_CAL); the final stage does not take it. make clock-means-part writes
+# flow/cru_part/clock_means.tsv (committed) from the routed partition; make route-cal-part balances
+# the committed flow's 4_cts.odb again on that table and routes it with route.tcl; make
+# means-cal-part extracts the result and measures its groups and slack.
+PART_CAL := $(BUILD)/cru_part_cal
+PART_CAL_RUN = PART_DIR=$(PART_CAL) PART_SDC=$(PART_SDC) $(call TIME,$(PART_CAL)/logs/$(1).time) \
+  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(PART_CAL)/logs/$(1).log $(PART_FLOW)/$(1).tcl
+.PHONY: clock-means-part cts-cal-part route-cal-part means-cal-part
+clock-means-part:
+	@test -f $(PART)/6_final.odb -a -f $(PART)/6_final.spef || { echo "clock-means-part: no $(PART)/6_final.odb or .spef"; exit 1; }
+	MEANS_DB=$(PART)/6_final.odb MEANS_SPEF=$(PART)/6_final.spef MEANS_OUT=$(PART_FLOW)/clock_means.tsv \
+	  PART_SDC=$(PART_SDC) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(PART)/logs/clock_means.log \
+	  $(PART_FLOW)/clock_means.tcl
+cts-cal-part: $(PART_CAL)/4_cts.odb
+route-cal-part: $(PART_CAL)/5_route.odb
+$(eval $(call stamp,$(PART_CAL)/cts.stamp,$(PART)/4_cts.odb $(PART_FLOW)/cts_cal.tcl $(PART_FLOW)/clock_balance.tcl $(PART_FLOW)/clock_means.tsv $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
+$(PART_CAL)/4_cts.odb: $(PART_CAL)/cts.stamp
+	mkdir -p $(PART_CAL)/logs
+	CTS_DB=$(PART)/4_cts.odb CLOCK_MEANS=$(PART_FLOW)/clock_means.tsv $(call PART_CAL_RUN,cts_cal)
+$(eval $(call stamp,$(PART_CAL)/route.stamp,$(PART_CAL)/4_cts.odb $(PART_FLOW)/route.tcl $(PART_FLOW)/libraries.tcl $(PART_SDC),$(PART_SETTINGS)))
+$(PART_CAL)/5_route.odb: $(PART_CAL)/route.stamp
+	$(call PART_CAL_RUN,route)
+means-cal-part: $(PART_CAL)/5_route.odb
+	$(call PART_CAL_RUN,eco_extract)
+	MEANS_DB=$(PART_CAL)/5_route.odb MEANS_SPEF=$(PART_CAL)/5_route.spef MEANS_OUT=$(PART_CAL)/clock_means.tsv \
+	  PART_SDC=$(PART_SDC) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(PART_CAL)/logs/clock_means.log \
+	  $(PART_FLOW)/clock_means.tcl
+
 $(eval $(call stamp,$(PART)/final.stamp,$(PART)/5_3_eco.odb $(PART_FLOW)/final.tcl,$(PART_SETTINGS)))
 $(PART)/6_final.odb: $(PART)/final.stamp
 	$(call PART_RUN,final)

@@ -138,3 +138,119 @@ proc balance_clock_groups {tag} {
   puts "clock balance: $added delay cells, stage delay about [format %.1f $stage_delay] ps"
   return $added
 }
+
+# cts.tcl's balance cells (clock_delay_N) of a group: above a clock gate's CLK pin, each driving
+# only the next, or, for the free group, whose root is the A pin of the top cell of the chain
+# below the root drive, that cell and the ones below it in series
+proc is_balance_cell {inst} {
+  return [regexp {^clock_delay_[0-9]+$} [$inst getName]]
+}
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || ![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { return "" }
+  return [lindex $loads 0]
+}
+proc group_delay_cells {root} {
+  set cells {}
+  set inst [$root getInst]
+  if {[is_balance_cell $inst]} {
+    # Free group: the chain downwards from the root cell
+    while {[is_balance_cell $inst]} {
+      lappend cells $inst
+      set load [single_load [[$inst findITerm Y] getNet]]
+      if {$load eq ""} break
+      set inst [$load getInst]
+    }
+    return $cells
+  }
+  set net [$root getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_balance_cell [$driver getInst]]} break
+    if {[single_load $net] eq ""} break
+    lappend cells [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $cells
+}
+
+# A balance cell out: its loads go to its input net, and the cell and its output net are deleted
+set removed_cells {}
+proc remove_delay_cell {inst} {
+  set block [ord::get_db_block]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  lappend ::removed_cells [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+proc median_of {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count % 2} { return [lindex $sorted [expr {$count / 2}]] }
+  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+
+# The name under which a group's offset is kept: the root's pin, or 'free' for the entry gate's
+# own tree, whose root is the top cell of cts.tcl's balance chain and changes as cells go
+proc group_key {root} {
+  if {[string match ICG* [[[$root getInst] getMaster] getName]]} { return [root_name $root] }
+  return free
+}
+
+# One pass: arrivals in the session's units (ps) at the slow corner. A group's offset (a dict
+# from group_key to ps, empty by default) is added to its measured mean before it is compared.
+# New cells are named by tag (clock_<tag>_delay_<n>).
+proc balance_to_median {{offsets {}} {tag eco}} {
+  set groups [clock_groups]
+  set means [dict create]
+  dict for {root pins} $groups {
+    set offset 0.0
+    if {[dict size $offsets] > 0} {
+      set key [group_key $root]
+      if {![dict exists $offsets $key]} { utl::error FLW 40 "no clock offset for group $key" }
+      set offset [dict get $offsets $key]
+    }
+    dict set means $root [expr {[mean_arrival $pins] + $offset}]
+  }
+  set median [median_of [dict values $means]]
+  set removed 0
+  set added 0
+  dict for {root mean} $means {
+    set name [root_name $root]
+    set cells [group_delay_cells $root]
+    if {$mean - $median > 12.0} {
+      set count [expr {min([llength $cells], int(round(($mean - $median) / 25.0)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        remove_delay_cell [lindex $cells $index]
+      }
+      incr removed $count
+      puts [format "clock balance: group %s, %d sinks, mean %.1f ps: %d of %d balance cells removed" \
+        $name [llength [dict get $groups $root]] $mean $count [llength $cells]]
+    } elseif {$median - $mean > 12.0} {
+      set count [expr {min(8, int(round(($median - $mean) / 22.0)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        add_clock_delay $root BUFx4_ASAP7_75t_L $tag
+      }
+      incr added $count
+      puts [format "clock balance: group %s, %d sinks, mean %.1f ps: %d BUFx4 added" \
+        $name [llength [dict get $groups $root]] $mean $count]
+    }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+  puts [format "clock balance: %d groups, median of means %.1f ps, spread %.1f ps; %d balance cells removed, %d added" \
+    [dict size $means] $median $spread $removed $added]
+  return [list $removed $added]
+}

@@ -15,8 +15,8 @@
 #   -22.9 ns) to 478 (-9.1 ns) and the hold misses from 883 endpoints to 705 before any repair
 #   (part-clock-probe-2).
 #
-# Needs clock_balance.tcl (group_root, clock_groups, mean_arrival, add_clock_delay) and leaves the
-# new cells in ::new_cells.
+# Needs clock_balance.tcl (group_root, clock_groups, mean_arrival, add_clock_delay, the balance
+# cells' procs and balance_to_median) and leaves the new cells in ::new_cells.
 
 source [file dirname [info script]]/clock_balance.tcl
 
@@ -73,107 +73,6 @@ proc buffer_far_leaves {block} {
   }
   puts "eco_clock: $count groups of far clock-leaf registers buffered"
   return $count
-}
-
-# cts.tcl's balance cells (clock_delay_N) of a group: above a clock gate's CLK pin, each driving
-# only the next, or, for the free group, whose root is the A pin of the top cell of the chain
-# below the root drive, that cell and the ones below it in series
-proc is_balance_cell {inst} {
-  return [regexp {^clock_delay_[0-9]+$} [$inst getName]]
-}
-proc single_load {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || ![$iterm isOutputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] != 1} { return "" }
-  return [lindex $loads 0]
-}
-proc group_delay_cells {root} {
-  set cells {}
-  set inst [$root getInst]
-  if {[is_balance_cell $inst]} {
-    # Free group: the chain downwards from the root cell
-    while {[is_balance_cell $inst]} {
-      lappend cells $inst
-      set load [single_load [[$inst findITerm Y] getNet]]
-      if {$load eq ""} break
-      set inst [$load getInst]
-    }
-    return $cells
-  }
-  set net [$root getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_balance_cell [$driver getInst]]} break
-    if {[single_load $net] eq ""} break
-    lappend cells [$driver getInst]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $cells
-}
-
-# A balance cell out: its loads go to its input net, and the cell and its output net are deleted
-set removed_cells {}
-proc remove_delay_cell {inst} {
-  set block [ord::get_db_block]
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  lappend ::removed_cells [$inst getName]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-}
-
-proc median_of {values} {
-  set sorted [lsort -real $values]
-  set count [llength $sorted]
-  if {$count % 2} { return [lindex $sorted [expr {$count / 2}]] }
-  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
-}
-
-# One pass: arrivals in the session's units (ps) at the slow corner
-proc balance_to_median {} {
-  set groups [clock_groups]
-  set means [dict create]
-  dict for {root pins} $groups {
-    dict set means $root [mean_arrival $pins]
-  }
-  set median [median_of [dict values $means]]
-  set removed 0
-  set added 0
-  dict for {root mean} $means {
-    set name [root_name $root]
-    set cells [group_delay_cells $root]
-    if {$mean - $median > 12.0} {
-      set count [expr {min([llength $cells], int(round(($mean - $median) / 25.0)))}]
-      for {set index 0} {$index < $count} {incr index} {
-        remove_delay_cell [lindex $cells $index]
-      }
-      incr removed $count
-      puts [format "eco_clock: group %s, %d sinks, mean %.1f ps: %d of %d balance cells removed" \
-        $name [llength [dict get $groups $root]] $mean $count [llength $cells]]
-    } elseif {$median - $mean > 12.0} {
-      set count [expr {min(8, int(round(($median - $mean) / 22.0)))}]
-      for {set index 0} {$index < $count} {incr index} {
-        add_clock_delay $root BUFx4_ASAP7_75t_L eco
-      }
-      incr added $count
-      puts [format "eco_clock: group %s, %d sinks, mean %.1f ps: %d BUFx4 added" \
-        $name [llength [dict get $groups $root]] $mean $count]
-    }
-  }
-  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-  puts [format "eco_clock: %d groups, median of means %.1f ps, spread %.1f ps; %d balance cells removed, %d added" \
-    [dict size $means] $median $spread $removed $added]
-  return [list $removed $added]
 }
 
 proc report_group_spread {label} {
