@@ -646,3 +646,29 @@ therefore not measured on a routed partition yet: the
 next try keeps the clock nets' wires, or routes the changed clock nets on M4 to M6 alone before
 the data nets, and reads the clock nets' resistance after the route. PART_ECO stays 0, and the
 database (build/cru_part/5_3_eco.odb, 6_final.*) is not the committed flow's.
+
+Clock groups balanced on their routed arrivals before the route (part-cal-1)
+----------------------------------------------------------------------------
+
+The partition ECO's clock balance read well in its own session and was undone by its route
+(part-eco-7). part-cal-1 makes the same balance before any route. make clock-means-part measures
+each clock group's mean arrival at SS on part-route-9's final database and SPEF and writes
+flow/cru_part/clock_means.tsv; it reads the groups at 632.3 to 872.1 ps and the flow's slack at
+-94.2 ps setup and -93.8 ps hold, the figures of part-clock-probe-1 and part-signoff-6.
+cts_cal.tcl then reads the committed flow's 4_cts.odb (the same tree), takes each group's routed
+mean less its placement estimate as the group's offset (+16.1 ps for the SRAM gates nearest
+their branch to +247.3 ps for u_queue's entries), and brings the groups towards the median of
+the routed means by the same procs as the ECO: 26 of cts.tcl's balance cells came out above late
+groups and 69 BUFx4 went in at the roots of early ones, in three passes, which on the estimate
+plus the offsets takes the groups to 774.2 to 799.4 ps. No timing repair follows, since on the
+estimate alone the new balance reads as skew.
+
+The route stage (route.tcl, unchanged) global-routed it in 19 minutes with no overflow and read
+setup -446.2 ps and hold -237.8 ps on the global route's parasitics, against -376.9 and
+-108.4 ps for the committed tree at the same point (part-route-5). Those parasitics overstate the
+tree by 100 to 300 ps and its spread threefold (part-route-4), so this reading does not decide the
+idea either way. The stage's setup repair inside the incremental global route then stopped on
+its first iteration with GRT-0229 (vertical edge usage 65535 against 2600 at one edge, an
+unsigned underflow in the incremental router's usage count), and was not run again within the
+session; the detailed route, the extraction and the routed group means, which would judge the
+idea, were not reached. The committed flow's route of its own tree does not meet this error.

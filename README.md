@@ -134,6 +134,11 @@ run that the figure is of, and its reason. The causes, and what has been tried:
     groups to their median on the extracted parasitics and then repairs: +10.1 ps setup and
     +15.0 ps hold in its own session, but -626.8 ps and -419.8 ps once routed, since the clock nets
     that it changed were rerouted from congested guides (part-eco-7, runs/part_backend.rst).
+  - the same balance made before the route, on each group's routed arrival taken from the
+    committed layout (`make route-cal-part`, flow/cru_part/cts_cal.tcl): its global route read
+    setup -446.2 ps and hold -237.8 ps (-376.9 and -108.4 ps for the committed tree, on parasitics
+    that overstate the tree), and its setup repair stopped with GRT-0229, an underflow in the
+    incremental global router; no routed result exists (part-cal-1).
 - Partition, clock slew and hold at a few registers: 45 registers hang 40 to 119 um from the buffer
   that clocks them (part-clock-sink-probe-1), since the tree builder puts a gated group's
   registers on its branches by position. u_fold/w_lo[95], 119 um away, gets its clock 140 ps late
