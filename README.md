@@ -61,7 +61,7 @@ Rows that name another run say so.
 | idle standard-cell power | 15% of full load | 3.52% (3.223 mW idle against 91.490 mW with the workload's activity, TT, macros out) | own `make idle-power` (top-own-6) | met |
 | memory BIST on every macro | passes in final-netlist simulation | passes on both levels' final netlists (`+test=mbist`), and `+test=mbist_hold +stuck_sram_bit` finds the stuck bit on the top's | part-signoff-6, top-signoff-10 | met |
 | partition cells | estimate 26,000, ceiling 52,000 | 57,102 at MULTS = 3 in the synthesized netlist; sign-off's size check counts 52,709 without buffers and ties (at most 78,000) | ORFS synthesis, signoff size (part-signoff-6) | over the estimate and the ceiling, under the size check's 78,000 |
-| top cells (own) | estimate 15,000, ceiling 30,000 | 44,140 in the synthesized netlist (tail unit's multiplier at MULTS = 1) | ORFS synthesis (top-signoff-10) | over the ceiling, under the size check's 45,000 |
+| top cells (own) | estimate 15,000, ceiling 30,000 | 44,140 in the synthesized netlist (tail unit's multiplier at MULTS = 1); sign-off's size check counts 41,005 without buffers and ties (at most 45,000) | ORFS synthesis, signoff size (top-signoff-10) | over the ceiling, under the size check's 45,000 |
 | coverage, lines and branches | 90% | pass at both levels | signoff coverage (top-function-2, part-function-2) | met |
 | mutants | 26 of 30, 14 of 20 | top 27 of 30 and 17 of 20; partition 27 of 30 and 17 of 20 | signoff mutants (top-function-2, part-function-2) | met, survivors listed below |
 
