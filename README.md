@@ -98,7 +98,9 @@ access cleared). The top's ECO runs by default (`TOP_ECO=0` skips it); the parti
 `make PART_ECO=1`, since its routed result reads worse than the layout without it (Open items).
 The top's final stage builds its power grid again from flow/cru_top/grid.tcl, which changes only
 M8, M9 and their vias on a database routed under an earlier grid. `make clock-eco-part` runs the
-partition's clock ECO experiment.
+partition's clock ECO experiment, `make route-cal-part` and `make means-cal-part` its balance on
+routed arrivals before the route (in build/cru_part_cal), and `make picture-final-top` draws the
+routed top.
 
 Tools that must be installed: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts),
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator 5, KLayout's
