@@ -82,7 +82,7 @@ with a PASS line for all five checks (scripts/function_passed.sh, which its own 
 damaged logs first), the ext_mul unit test, the SRAM model's stuck-bit test in Icarus and
 Verilator, the partition's flow through placement with its placement and floorplan checks, and
 `signoff run --early` on the placed partition and the synthesized top. It takes about 35 to 45
-minutes on 15 cores (12 of 12 steps passed in 36 min 5 s on a clean clone of commit 23dc276).
+minutes on 15 cores (12 of 12 steps passed in 28 min 20 s on a clean clone of commit cebcf10).
 
 Other targets: `make place-part`, `make cts-part`, `make route-part`, `make final-part`,
 `make part-views`, `make place-top`, `make cts-top`, `make route-top`, `make final-top`,
